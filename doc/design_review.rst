@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked
+from the requirements and the plan alone. Each row is a fault shown with a failing case,
+the fix now in the specification, and the test or run that covers it. The last column says
+whether that test or run exists and passes in the current tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 30 18 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Codeword n runs to the iteration limit and n+1 converges in one iteration. If a drain
+       started whenever a decode ended, drain n+1 would start while drain n still held the
+       BCH decoder and the payload port.
+     - high
+     - A finished working store waits in the done state until the drain is idle; the
+       analyzer queues the engine figures of two codewords.
+     - bench run ``test=workload`` (limit-bound codeword followed by a clean one)
+     - open
+   * - R2
+     - Decode n+1 takes the store released as received bits by decode n as its working store.
+       Iteration 1 would vote with ``d = y(n)`` against the syndrome of ``y(n+1)``.
+     - high
+     - Iteration 1 reads ``d`` from the received store and writes its decisions into the working
+       store; after a reset the first decode takes the oldest free store.
+     - bench, every codeword compared bit for bit with the model, the first after each reset included
+     - open
+   * - R3
+     - ``rec_ready`` through an input flop takes a record twice, or loses one when ``rec_ready`` drops.
+     - high
+     - ``rec_ready`` is the load enable of the output register, with a one-record prefetch register.
+     - bench run with random ``rec_ready`` and a full record FIFO
+     - open
+   * - R4
+     - With only the read rotator in the first cycle of the syndrome loop, the second cycle
+       missed 1.176 ns at SS once skew was spent.
+     - high
+     - The pipeline register sits on the flip outputs: cycle 1 is ring read, read rotator and
+       vote, cycle 2 is write rotator and XOR.
+     - placed timing at SS, loop paths reported in runs/
+     - open
+   * - R5
+     - A 10 to 15 um channel between the two macros of a store must carry at least 529 wires
+       out of its mouth (117% of usable tracks at 10 um).
+     - high
+     - Channels of about 25 um; hold buffers and store multiplexers at the channel mouth.
+     - global-route overflow and congestion map at placement, in runs/
+     - open
+   * - R6
+     - Clock gates closed while idle, with synchronous reset, leave gated state unreset; gate
+       enables are random at power-up.
+     - high
+     - Every clock gate is enabled while its domain's synchronized reset is asserted; the ring
+       node and the port flops run on free clocks.
+     - four-state simulation (no control output unknown after reset); bench core reset while idle
+     - open
+   * - R7
+     - In the initialization pass, column 254 writes block rows ``a[k] - 1`` in the cycle in which
+       pair 0 of iteration 1 reads ``A ∪ B``; most full-rank offset sets overlap.
+     - medium
+     - The offset search requires ``(A - 1) ∩ (A ∪ B) = ∅``; the model follows the hardware
+       schedule exactly.
+     - code-construction check (seen failing on a planted bad table); model against RTL in the bench
+     - open
+   * - R8
+     - A second ring request arriving during the first one's handshake is lost or overwrites the
+       held data; a short core reset during a handshake gives an error while the core still
+       performs the write.
+     - medium
+     - The claimed request is held until its acknowledge; a request finding the node busy or
+       the core in reset gets an immediate error in its own slot; after a core reset the core
+       takes a request only after seeing the request line low.
+     - bench runs: back-to-back requests, core reset during a register write, pass-through while the core is in reset
+     - open
+   * - R9
+     - A core reset with the FIFO pointers apart restarts only the read side, so stale words are
+       read as new; the histogram macro holds random counts after reset.
+     - medium
+     - Each side holds its pointer at zero while it sees the other in reset, and the core reads
+       only after seeing the synchronized write pointer at zero; a 256-cycle sweep clears the
+       histogram, with ring accesses refused until it is done.
+     - bench runs: each reset alone in mid-traffic, first access after each reset, histogram read after reset
+     - open
+   * - R10
+     - The cell and area estimate was low (55,000 to 60,000 cells at two columns a cycle), so
+       the first outline would sit above 48% utilization.
+     - medium
+     - The outline is sized from the synthesized count; the sizing parameter and the Chien
+       width are set from the first synthesis.
+     - first-synthesis cell count by unit in runs/; utilization measured on the placed block
+     - open
