@@ -2,10 +2,14 @@
 
 import argparse
 import json
+import os
 import random
 import sys
 import time
 from pathlib import Path
+
+os.environ.setdefault("OMP_NUM_THREADS", "4")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "4")
 
 import ldpc_code as code
 
