@@ -1,0 +1,262 @@
+"""Write the codeword libraries of the testbench (sets workload, short and limit) from the model."""
+
+import argparse
+import sys
+import time
+from pathlib import Path
+
+import numpy as np
+
+import fec_model as model
+import ldpc_code as code
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+DEFAULT_SEED = 2026
+LIMIT_SETTINGS = (3, 0x11111248, 0x11111111, 0x00000011)
+SET_NUMBERS = {"workload": 1, "short": 2}
+
+
+class Library:
+    def __init__(self, decoder, settings):
+        self.decoder = decoder
+        self.settings = settings
+        self.entries = []
+
+    def add(self, name, received, errors, information=None):
+        payload, figures, record = self.decoder.decode(received, self.settings)
+        entry = {
+            "name": name,
+            "received": np.asarray(received, dtype=np.uint8).reshape(-1),
+            "errors": errors,
+            "payload": payload,
+            "figures": figures,
+            "record": record,
+            "recovered": None if information is None else bool(np.array_equal(payload, information)),
+        }
+        self.entries.append(entry)
+        return entry
+
+    def write(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        lane = []
+        payload = []
+        records = []
+        for entry in self.entries:
+            lane.extend("%016x" % w for w in model.bits_to_words(entry["received"], model.LANE_WORDS))
+            payload.extend("%016x" % w for w in model.bits_to_words(entry["payload"], model.PAYLOAD_WORDS))
+            records.append("%032x" % entry["record"])
+        (folder / "count.hex").write_text("%08x\n" % len(self.entries))
+        (folder / "lane.hex").write_text("\n".join(lane) + "\n")
+        (folder / "payload.hex").write_text("\n".join(payload) + "\n")
+        (folder / "record.hex").write_text("\n".join(records) + "\n")
+        (folder / "settings.hex").write_text("".join("%08x\n" % value for value in self.settings))
+
+    def summary(self, title):
+        print("%s (settings %s)" % (title, " ".join("%08x" % v for v in self.settings)))
+        print("  #  case                 errors iter conv  flips corr resid bch0 bch1 bin")
+        for number, entry in enumerate(self.entries):
+            f = entry["figures"]
+            recovered = {None: "", True: " payload = sent", False: " payload != sent"}[entry["recovered"]]
+            print("  %-2d %-20s %6s %4d %4s %6d %4d %5d %4s %4s %3d%s" % (
+                number, entry["name"], entry["errors"], f["iterations"], "yes" if f["converged"] else "no",
+                f["flips"], f["corrections"], f["residual"],
+                "%d%s" % (f["bch0_count"], "F" if f["bch0_fail"] else ""),
+                "%d%s" % (f["bch1_count"], "F" if f["bch1_fail"] else ""), f["bin"], recovered))
+
+
+class Source:
+    """Codewords and error patterns, each from its own seeded generator."""
+
+    def __init__(self, decoder, seed, set_number):
+        self.decoder = decoder
+        self.seed = seed
+        self.set_number = set_number
+        self.count = 0
+
+    def generator(self, *extra):
+        return np.random.default_rng([self.seed, self.set_number, self.count] + list(extra))
+
+    def information(self):
+        """BCH-encoded information (30,592 bits) of the next codeword."""
+        self.count += 1
+        data = self.generator().integers(0, 2, size=2 * model.BCH_DATA, dtype=np.uint8)
+        bch = self.decoder.bch
+        return np.concatenate([bch.encode(data[:model.BCH_DATA]), bch.encode(data[model.BCH_DATA:])])
+
+    def channel(self, information, errors, *extra):
+        codeword = self.decoder.ldpc.encode(information).reshape(-1)
+        received = codeword.copy()
+        positions = self.generator(errors, *extra).choice(code.BITS, size=errors, replace=False)
+        received[positions] ^= 1
+        return received
+
+
+def noisy(library, source, name, errors):
+    information = source.information()
+    return library.add(name, source.channel(information, errors), errors, information)
+
+
+def heavy(library, source, limit_settings):
+    """The most channel errors, from 150 down in steps of 5, that still converge within the limit."""
+    information = source.information()
+    for errors in range(150, 0, -5):
+        received = source.channel(information, errors)
+        decisions, figures = source.decoder.decode_ldpc(received, limit_settings)
+        codeword = source.decoder.ldpc.encode(information).reshape(-1)
+        if figures["converged"] and np.array_equal(decisions.reshape(-1), codeword):
+            return library.add("heavy converging", received, errors, information)
+    raise RuntimeError("no heavy codeword converges")
+
+
+def unconverged(library, source, limit_settings):
+    information = source.information()
+    for errors in range(200, 400, 10):
+        received = source.channel(information, errors)
+        _, figures = source.decoder.decode_ldpc(received, limit_settings)
+        if not figures["converged"]:
+            return library.add("limit, unconverged", received, errors, information)
+    raise RuntimeError("no codeword runs to the limit")
+
+
+def bch_errors(library, source, errors_word0, errors_word1, channel_errors, want_fail):
+    """Errors injected into the BCH words before LDPC encoding, plus light channel noise."""
+    information = source.information()
+    for attempt in range(100):
+        generator = source.generator(attempt, 99)
+        corrupted = information.copy()
+        for w, count in ((0, errors_word0), (1, errors_word1)):
+            positions = generator.choice(model.BCH_LENGTH, size=count, replace=False)
+            corrupted[w * model.BCH_LENGTH + positions] ^= 1
+        if want_fail:
+            _, _, fail = source.decoder.bch.decode(corrupted[:model.BCH_LENGTH])
+            if not fail:
+                continue
+        received = source.channel(corrupted, channel_errors)
+        name = "bch %d+%d injected" % (errors_word0, errors_word1)
+        return library.add(name, received, "%d+%d+%d" % (channel_errors, errors_word0, errors_word1),
+                           information)
+    raise RuntimeError("no %d-error pattern makes BCH word 0 fail" % errors_word0)
+
+
+def build_workload(decoder, seed, settings):
+    library = Library(decoder, settings)
+    source = Source(decoder, seed, SET_NUMBERS["workload"])
+    noisy(library, source, "clean", 0)
+    noisy(library, source, "light", 10)
+    noisy(library, source, "medium", 40)
+    heavy(library, source, settings)
+    unconverged(library, source, settings)
+    noisy(library, source, "clean after limit", 0)
+    bch_errors(library, source, 3, 2, 5, want_fail=False)
+    bch_errors(library, source, 4, 0, 5, want_fail=True)
+    for errors in (30, 35, 45, 50):
+        noisy(library, source, "medium", errors)
+    return library
+
+
+def build_short(decoder, seed, settings):
+    library = Library(decoder, settings)
+    source = Source(decoder, seed, SET_NUMBERS["short"])
+    noisy(library, source, "clean", 0)
+    noisy(library, source, "light", 10)
+    noisy(library, source, "medium", 40)
+    noisy(library, source, "clean", 0)
+    return library
+
+
+def check_workload(library, cols):
+    """The set must hold the cases that its bench runs rely on."""
+    limit = model.MAX_LIMIT[cols]
+    problems = []
+    by_name = {entry["name"]: entry for entry in library.entries}
+    f = by_name["limit, unconverged"]["figures"]
+    if f["converged"] or f["iterations"] != limit:
+        problems.append("the limit codeword does not run %d iterations unconverged" % limit)
+    f = by_name["bch 3+2 injected"]["figures"]
+    if not (f["converged"] and f["bch0_count"] == 3 and f["bch1_count"] == 2
+            and not f["bch0_fail"] and not f["bch1_fail"] and by_name["bch 3+2 injected"]["recovered"]):
+        problems.append("the 3+2 BCH codeword is not corrected to the sent information")
+    f = by_name["bch 4+0 injected"]["figures"]
+    if not (f["converged"] and f["bch0_fail"] and not f["bch1_fail"]):
+        problems.append("the BCH failure codeword does not fail in word 0 alone")
+    for entry in library.entries:
+        f = entry["figures"]
+        if entry["name"] not in ("limit, unconverged", "bch 4+0 injected") and not entry["recovered"]:
+            problems.append("%s does not recover the sent information" % entry["name"])
+    return problems
+
+
+README = """.. Generated by model/make_cases.py; do not edit.
+
+Test cases
+==========
+
+The codeword libraries in ``workload/``, ``short/`` and ``limit/`` are generated by the reference
+model with::
+
+    python3 model/make_cases.py --cols {cols} --seed {seed}
+
+They hold ``COLS_PER_CYCLE = {cols}`` results. The hex files carry no comments because the
+testbench reads them with ``$readmemh`` and counts their lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``count.hex``
+     - number of codewords
+   * - ``lane.hex``
+     - 510 lane words per codeword, the first is the ``lane_sof`` word
+   * - ``payload.hex``
+     - 478 expected payload words per codeword
+   * - ``record.hex``
+     - expected record per codeword, with sequence, framing, dropped and cycles zero
+   * - ``settings.hex``
+     - ``CONTROL``, ``WEIGHT0``, ``WEIGHT1`` and ``WEIGHT2`` used for the set
+
+The tables ``bad_code_table.json``, ``bad_offsets_table.json`` and ``bad_rank_table.json`` are
+deliberately bad LDPC code tables written by ``model/make_bad_tables.py``. Each breaks one
+property of the code, and ``python3 model/check_code.py --self-test`` requires each to fail
+its own check.
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cols", type=int, choices=(1, 2), default=2)
+    parser.add_argument("--seed", type=int, default=DEFAULT_SEED)
+    parser.add_argument("--out", default=str(REPOSITORY / "tests" / "cases"))
+    arguments = parser.parse_args()
+
+    start = time.time()
+    decoder = model.Decoder(cols_per_cycle=arguments.cols)
+    settings = model.DEFAULT_SETTINGS[arguments.cols]
+    out = Path(arguments.out)
+
+    workload = build_workload(decoder, arguments.seed, settings)
+    workload.summary("workload")
+    problems = check_workload(workload, arguments.cols)
+
+    short = build_short(decoder, arguments.seed, settings)
+    short.summary("short")
+    limit = Library(decoder, LIMIT_SETTINGS)
+    for entry in short.entries:
+        limit.add(entry["name"], entry["received"], entry["errors"])
+    limit.summary("limit")
+
+    if problems:
+        for problem in problems:
+            print("ERROR: " + problem)
+        return 1
+    workload.write(out / "workload")
+    short.write(out / "short")
+    limit.write(out / "limit")
+    (out / "README.rst").write_text(README.format(cols=arguments.cols, seed=arguments.seed))
+    count = len(workload.entries) + len(short.entries) + len(limit.entries)
+    print("wrote %s: %d codewords in %.1f s" % (out, count, time.time() - start))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
