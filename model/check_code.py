@@ -1,5 +1,3 @@
-"""Check an LDPC code table: no four-cycles, full-rank parity part, ring offsets, package agreement."""
-
 import argparse
 import os
 import re

@@ -1,5 +1,3 @@
-"""Search the ring offsets and circulant shifts of the LDPC code and write the tables."""
-
 import argparse
 import json
 import os

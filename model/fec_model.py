@@ -1,5 +1,3 @@
-"""Bit-exact reference model of the Baskunchak-FEC decoding: LDPC, BCH, record and payload."""
-
 import argparse
 import os
 import sys

@@ -1,5 +1,3 @@
-"""Block structure of the LDPC code and the checks on a table of offsets and shifts."""
-
 import json
 import numpy as np
 

@@ -1,18 +1,18 @@
-"""Write deliberately bad LDPC code tables that model/check_code.py must reject.
-
-Each table breaks exactly one property of the committed table:
-- tests/cases/bad_code_table.json: one shift changed so that two columns form a four-cycle;
-- tests/cases/bad_offsets_table.json: offsets that violate ((A - 1) mod 16) and (A u B) disjoint;
-- tests/cases/bad_rank_table.json: offsets whose parity part is singular.
-"""
-
 import json
+import os
 import random
 from pathlib import Path
+
+os.environ.setdefault("OMP_NUM_THREADS", "4")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "4")
 
 import code_search
 import ldpc_code as code
 
+# These tables are deliberately bad. Each breaks exactly one property of the committed table,
+# and model/check_code.py --self-test requires each to fail its own check:
+# bad_code_table.json has one shift changed to make a four-cycle, bad_offsets_table.json has
+# offsets that violate the R7 condition, and bad_rank_table.json has a singular parity part.
 REPOSITORY = Path(__file__).resolve().parent.parent
 CASES = REPOSITORY / "tests" / "cases"
 SEED = 7

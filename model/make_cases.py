@@ -1,9 +1,11 @@
-"""Write the codeword libraries of the testbench (sets workload, short and limit) from the model."""
-
 import argparse
+import os
 import sys
 import time
 from pathlib import Path
+
+os.environ.setdefault("OMP_NUM_THREADS", "4")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "4")
 
 import numpy as np
 
