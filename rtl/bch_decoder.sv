@@ -142,18 +142,21 @@ module bch_decoder #(
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       q_read <= 1'b0;
+      q_row <= '0;
       chien_step_load <= 1'b0;
       chien_step_advance <= 1'b0;
     end else begin
       q_read <= issue_read;
       chien_step_load <= chien_load;
       chien_step_advance <= (state == PASS2) && !chien_load;
+      if (issue_read) begin
+        q_row <= word_count[8:2];
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     if (issue_read) begin
-      q_row <= word_count[8:2];
       request_quarter <= word_count[1:0];
       request_pass2 <= state == PASS2;
       request_first <= word_first;

@@ -95,12 +95,17 @@ module payload_output (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (clear) begin
+    if (reset || clear) begin
       count <= '0;
     end else begin
       count <= count_next;
     end
-    if (corrected_eof) begin
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      bch_fail <= 2'b00;
+    end else if (corrected_eof) begin
       bch_fail <= failing;
     end
   end
