@@ -143,20 +143,16 @@ module bch_solver
   end
 
   // REGISTERS
+  // The capture comes last and wins; it never meets an operation, since a word takes about
+  // 30 cycles and the two words' syndromes arrive 239 cycles apart.
   always_ff @(posedge clk) begin
-    if (syndrome_valid) begin
-      value[0] <= syndrome[13:0];
-      value[1] <= syndrome[27:14];
-      value[2] <= syndrome[41:28];
-      half <= syndrome_half;
-    end else if (busy && operation == 4'(OP_SELECT)) begin
-      if (!d_nonzero) begin
-        value[1] <= value[0];
-        value[2] <= '0;
-        value[4] <= 14'd1;
-        value[5] <= '0;
-      end
-    end else if (busy && phase == 2'd2) begin
+    if (busy && operation == 4'(OP_SELECT) && !d_nonzero) begin
+      value[1] <= value[0];
+      value[2] <= '0;
+      value[4] <= 14'd1;
+      value[5] <= '0;
+    end
+    if (busy && phase == 2'd2) begin
       case (operation)
         4'd0: value[3] <= result;
         4'd1: value[4] <= result;
@@ -167,6 +163,12 @@ module bch_solver
         default: begin
         end
       endcase
+    end
+    if (syndrome_valid) begin
+      value[0] <= syndrome[13:0];
+      value[1] <= syndrome[27:14];
+      value[2] <= syndrome[41:28];
+      half <= syndrome_half;
     end
   end
 
