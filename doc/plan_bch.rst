@@ -1,0 +1,192 @@
+BCH decoder microarchitecture
+-----------------------------
+
+The BCH decoder (``bch_decoder``) takes the oldest done store, reads it twice and streams the
+478 corrected payload words. Pass 1 computes the syndromes of both BCH words, one payload
+word a cycle. A small sequential solver turns each word's syndromes into its error locator.
+Pass 2 reads the words again and corrects them through a Chien search of ``CHIEN_WIDTH``
+positions a cycle. Only one drain runs at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``bch_decoder``
+     - drain sequencer, store reads, word register, clock gate
+   * - ``bch_syndrome``
+     - ``S1``, ``S3`` and ``S5`` of a BCH word, one payload word a cycle
+   * - ``bch_solver``
+     - error locator of each word on one multiplier, and the Chien start terms
+   * - ``gf_multiply``
+     - GF(2^14) multiplier
+   * - ``chien_search``
+     - locator evaluation at ``CHIEN_WIDTH`` bit positions a cycle, error mask
+   * - ``payload_output``
+     - correction, root counts, failure flags and the payload port flops
+   * - ``bch_pkg``
+     - field polynomial and the constant functions that build every constant matrix
+
+All constant matrices (multiplication by a fixed power of ``α``) are computed at elaboration
+by the constant functions of ``bch_pkg``. No generated file is involved.
+
+Drain sequence
+~~~~~~~~~~~~~~
+
+Cycle 0 is the cycle with ``drain_start`` high. The figures below were measured in simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - ``CHIEN_WIDTH = 64``
+     - ``CHIEN_WIDTH = 32``
+   * - first read (row 0)
+     - 1
+     - 1
+   * - syndromes of word 0, locator of word 0
+     - 244, 273
+     - 244, 273
+   * - last read of pass 1
+     - 478
+     - 478
+   * - syndromes of word 1, locator of word 1
+     - 483, 512
+     - 483, 512
+   * - first read of pass 2
+     - 514
+     - 515
+   * - ``pay_sof``
+     - 519
+     - 520
+   * - last read of pass 2
+     - 991
+     - 1,469
+   * - ``pay_eof``, ``bch_valid`` and ``drain_done``
+     - 996
+     - 1,474
+
+The drain therefore holds its store for 997 cycles at a width of 64 and 1,475 at 32. Word 0 is
+solved while pass 1 still reads word 1, so only word 1's solver time (29 cycles) lies between
+the passes.
+
+Store reads
+~~~~~~~~~~~
+
+Payload word ``w`` is in row ``w / 4`` at bits ``64 (w mod 4)`` to ``64 (w mod 4) + 63``, so a pass
+reads rows 0 to 119. Words 478 and 479 of row 119 are LDPC parity and are ignored.
+
+- We read a row once for each of its words, four times in all, instead of holding a 256-bit
+  row in flops. The decoder uses ``q_data`` only in the cycle in which a read returns it.
+- Pass 1 reads one word a cycle. Pass 2 reads one word every ``64 / CHIEN_WIDTH`` cycles, in the
+  last cycle of the word's search, so that the word and its error mask reach the correction
+  stage together.
+- The selected word is registered (the word register) before any logic uses it.
+
+Syndromes
+~~~~~~~~~
+
+Within a BCH word, bit ``b`` of its payload word ``k`` is bit ``n = 64k + b`` and stands for
+``x^(15295 - n)``. Horner's rule over the payload words gives, for ``j`` = 1, 3, 5,
+
+``S_j <- S_j α^(64 j) + sum over b of bit_b α^(j (63 - b))``
+
+which is one constant 14 by 14 matrix and one constant 14 by 64 matrix for each syndrome. The
+word's contribution is registered first, then added to the product of the accumulator, so
+the feedback loop holds only the 14 by 14 matrix and one XOR. The first word of a BCH word
+replaces the accumulator instead of adding to it.
+
+Solver
+~~~~~~
+
+The solver keeps the roots of the specification's locator and scales it by
+``D = S1^3 + S3`` so that no inverse is needed:
+
+- ``D != 0``: ``σ0 = D``, ``σ1 = S1 D``, ``σ2 = S1^2 S3 + S5``, ``σ3 = D^2 + S1 σ2``, which is ``D`` times the
+  specification's ``σ``.
+- ``D = 0``: ``σ = 1 + S1 x``, as specified. All-zero syndromes fall in this case with ``σ = 1``.
+
+The degree is that of the specification's locator, since ``D`` is not zero where it scales.
+The solver runs ten operations on one ``gf_multiply``, each over three cycles (operands,
+product, write): ``S1^2``, ``D``, ``σ2``, ``σ1``, ``D^2``, ``σ3``, the selection of the ``D = 0`` form, and
+the three Chien start terms ``T_k = σ_k α^(-15295 k)``. A word takes 29 cycles from its
+syndromes. The results of both words (start terms, ``σ0``, degree, nonzero syndromes) stay in
+flops until the next drain.
+
+Chien search
+~~~~~~~~~~~~
+
+For the chunk of ``CHIEN_WIDTH`` bits that starts at word bit ``n``, the terms
+``T_k = σ_k α^(-k (15295 - n))`` are held in flops. Position ``p`` of the chunk is a root when
+
+``σ0 + T1 α^p + T2 α^(2p) + T3 α^(3p) = 0``
+
+and the terms move to the next chunk by ``T_k <- T_k α^(k CHIEN_WIDTH)``. At the first chunk of
+each BCH word they are loaded from the solver.
+
+We split the positions into groups of four, ``p = 4g + i``:
+
+- Stage 1 registers the group terms ``T_k α^(4kg)``, a dense constant matrix each (16 groups at
+  a width of 64, 8 at 32).
+- Stage 2 multiplies them by the short powers ``α^(ki)`` with ``ki <= 9``, adds the three products
+  and ``σ0``, and tests the sum for zero. The result goes into the 64-bit error mask, which a
+  width of 32 fills over two cycles, lower half first.
+
+By a count of the matrices' ones, this takes about half the XOR gates of evaluating every
+position straight from the terms. It registers 672 bits at a width of 64 (336 at 32), against
+896 (448) for a registered sum at every position.
+
+Pipeline of a pass 2 step (cycle ``c`` is the sequencer's step):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - Chien search
+     - data
+   * - ``c + 1``
+     - load or advance strobe in flops
+     - ``q_read`` (last chunk of a word)
+   * - ``c + 2``
+     - terms of the chunk
+     - \-
+   * - ``c + 3``
+     - group terms
+     - row on ``q_data``
+   * - ``c + 4``
+     - error mask
+     - word register
+   * - ``c + 5``
+     - \-
+     - corrected word and root count
+   * - ``c + 6``
+     - \-
+     - payload port, counts, failure flags
+
+Payload and results
+~~~~~~~~~~~~~~~~~~~
+
+The correction stage XORs the word with its error mask and counts the mask's ones. A BCH word
+has at most three roots, because the scaled locator is a nonzero polynomial of degree at most
+three and the 15,296 positions are distinct field elements. The count is therefore taken as
+the mask's parity and a two-or-more flag, and the per-word counts of 2 bits never overflow.
+
+A word fails when its syndromes are not all zero and either its locator has degree zero or
+the roots found differ from the degree. The flags are taken with the last payload word, so
+``pay_fail`` includes roots found in word 477. ``bch_valid`` and ``drain_done`` come in the cycle of
+``pay_eof``, five cycles after the last read. ``bch_corrections`` and ``bch_fail`` are flops that hold
+their values until the next ``drain_start``. The decoder samples ``drain_ready`` again from the
+cycle after ``drain_done``, so the next ``drain_start`` comes two cycles after ``drain_done`` at the
+earliest.
+
+Clock gating and reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every flop of the decoder except the payload port flops is on the gated clock. The gate is
+enabled while ``reset`` or ``drain_ready`` is high or a drain is in progress, so the gated flops
+see the reset and the cycle that starts a drain. Every valid flag of the pipeline is low again
+before the sequencer returns to idle, so a closed gate never holds one high. The payload port
+flops run on the free clock and drive zero while ``pay_valid`` is low.
+
+The sequencer, the pipeline valid flags, ``q_read``, ``q_row``, the root counts and the failure
+flags are reset. The datapath flops are not, and every output is known after reset.
