@@ -31,9 +31,9 @@ module bch_decoder #(
 
   localparam int CHUNKS = 64 / CHIEN_WIDTH;
   localparam int CHUNK_BITS = (CHUNKS > 1) ? $clog2(CHUNKS) : 1;
-  localparam logic [8:0] WORD_LAST = 9'd477;
-  localparam logic [8:0] HALF_FIRST = 9'd239;
-  localparam logic [8:0] HALF_LAST = 9'd238;
+  localparam logic [8:0] PAYLOAD_LAST = 9'd477;
+  localparam logic [8:0] SECOND_BCH_FIRST = 9'd239;
+  localparam logic [8:0] FIRST_BCH_LAST = 9'd238;
 
   // CLOCK GATE
   // Open while a drain can start or runs, and during reset so that the gated flops are reset.
@@ -59,8 +59,8 @@ module bch_decoder #(
   );
 
   // SEQUENCER
-  // Pass 1 reads one payload word a cycle; pass 2 spends CHUNKS cycles on each word and reads
-  // it in its last chunk, so that the word and its error mask meet four cycles later.
+  // Pass 1 reads one payload word a cycle. Pass 2 spends CHUNKS cycles on each word and reads it
+  // in its last chunk, so that the word register and the error mask fill in the same cycle.
   logic [8:0]            word_count;
   logic [CHUNK_BITS-1:0] chunk;
   logic                  chunk_last;
@@ -73,9 +73,9 @@ module bch_decoder #(
   logic                  last_word;
 
   assign chunk_last = chunk == CHUNK_BITS'(CHUNKS - 1);
-  assign word_first = (word_count == 9'd0) || (word_count == HALF_FIRST);
-  assign word_last = (word_count == HALF_LAST) || (word_count == WORD_LAST);
-  assign word_half = word_count >= HALF_FIRST;
+  assign word_first = (word_count == 9'd0) || (word_count == SECOND_BCH_FIRST);
+  assign word_last = (word_count == FIRST_BCH_LAST) || (word_count == PAYLOAD_LAST);
+  assign word_half = word_count >= SECOND_BCH_FIRST;
   assign issue_read = (state == PASS1) || (state == PASS2 && chunk_last);
   assign chien_load = (state == PASS2) && (chunk == '0) && word_first;
 
@@ -100,7 +100,7 @@ module bch_decoder #(
         end
         PASS1: begin
           word_count <= word_count + 9'd1;
-          if (word_count == WORD_LAST) begin
+          if (word_count == PAYLOAD_LAST) begin
             state <= SOLVE;
             word_count <= '0;
           end
@@ -114,7 +114,7 @@ module bch_decoder #(
           chunk <= chunk_last ? '0 : chunk + CHUNK_BITS'(1);
           if (chunk_last) begin
             word_count <= word_count + 9'd1;
-            if (word_count == WORD_LAST) begin
+            if (word_count == PAYLOAD_LAST) begin
               state <= FLUSH;
             end
           end

@@ -22,8 +22,8 @@ module bch_solver
   // (operands, product, write). Registers: 0 S1, 1 S3 then sigma1, 2 S5 then sigma3, 3 S1^2,
   // 4 D then sigma0, 5 sigma2. Operations 7 to 9 scale sigma1..3 by alpha^(-15295 k), the
   // Chien terms of bit 0, and write them to the word's result.
-  localparam int OP_SELECT = 6;
-  localparam int OP_LAST = 9;
+  localparam int OPERATION_SELECT = 6;
+  localparam int OPERATION_LAST = 9;
   localparam gf_element START_SCALE1 = gf_power(-BCH_LAST_EXPONENT);
   localparam gf_element START_SCALE2 = gf_power(-2 * BCH_LAST_EXPONENT);
   localparam gf_element START_SCALE3 = gf_power(-3 * BCH_LAST_EXPONENT);
@@ -62,10 +62,10 @@ module bch_solver
         operation <= '0;
         phase <= '0;
       end else if (busy) begin
-        if (operation == 4'(OP_SELECT) || phase == 2'd2) begin
+        if (operation == 4'(OPERATION_SELECT) || phase == 2'd2) begin
           phase <= '0;
           operation <= operation + 4'd1;
-          if (operation == 4'(OP_LAST)) begin
+          if (operation == 4'(OPERATION_LAST)) begin
             busy <= 1'b0;
             solved[half] <= 1'b1;
           end
@@ -146,7 +146,7 @@ module bch_solver
   // The capture comes last and wins; it never meets an operation, since a word takes about
   // 30 cycles and the two words' syndromes arrive 239 cycles apart.
   always_ff @(posedge clk) begin
-    if (busy && operation == 4'(OP_SELECT) && !d_nonzero) begin
+    if (busy && operation == 4'(OPERATION_SELECT) && !d_nonzero) begin
       value[1] <= value[0];
       value[2] <= '0;
       value[4] <= 14'd1;
