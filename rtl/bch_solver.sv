@@ -143,8 +143,8 @@ module bch_solver
   end
 
   // REGISTERS
-  // The capture comes last and wins; it never meets an operation, since a word takes about
-  // 30 cycles and the two words' syndromes arrive 239 cycles apart.
+  // The capture comes last and wins. It never meets an operation, because a word takes 29
+  // cycles and the two words' syndromes arrive 239 cycles apart.
   always_ff @(posedge clk) begin
     if (busy && operation == 4'(OPERATION_SELECT) && !d_nonzero) begin
       value[1] <= value[0];
