@@ -1,0 +1,61 @@
+source flow/settings/common.tcl
+source flow/settings/place.tcl
+set out_dir $build/place
+file mkdir $out_dir
+
+read_db $build/global_place/global_place.odb
+foreach lib [concat $libs(slow) $macro_libs] {
+  read_liberty $lib
+}
+read_sdc $flow_sdc
+source $rc_setup
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers
+source $build/rules/padding.tcl
+set block [ord::get_db_block]
+
+# PORT BUFFERS AND ELECTRICAL REPAIR
+# Every switching port gets its own buffer; repair then sizes drivers and buffers long and
+# heavily loaded nets, scan_en among them.
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_power_grid -net VDD -error_file $out_dir/VDD.rpt
+check_power_grid -net VSS -error_file $out_dir/VSS.rpt
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max > $out_dir/timing.rpt
+report_tns >> $out_dir/timing.rpt
+report_worst_slack -min >> $out_dir/timing.rpt
+report_checks -path_delay max -group_path_count 10 > $out_dir/paths.rpt
+
+# Syndrome loop: ring through read rotator and vote to the flip flops, and back through the
+# write rotator
+report_checks -path_delay max -from [get_cells $ring_flops] -to [get_cells $flip_flops] -group_path_count 5 > $out_dir/loop_read.rpt
+report_checks -path_delay max -from [get_cells $flip_flops] -to [get_cells $ring_flops] -group_path_count 5 > $out_dir/loop_write.rpt
+
+set fanout [open $out_dir/scan_enable.rpt w]
+set scan_enable [[$block findBTerm scan_en] getNet]
+puts $fanout "scan_en drives [llength [$scan_enable getITerms]] pins directly"
+close $fanout
+
+# GLOBAL ROUTE
+global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max > $out_dir/timing_global_route.rpt
+report_tns >> $out_dir/timing_global_route.rpt
+
+write_db $out_dir/place.odb
+write_def $out_dir/place.def
