@@ -1,0 +1,76 @@
+TOP = baskunchak_fec
+BUILD ?= build
+COLS_PER_CYCLE ?= 2
+CHIEN_WIDTH ?= 64
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+# RTL in the order of the design description, else packages first
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+export BUILD RTL_FILES COLS_PER_CYCLE CHIEN_WIDTH FLOW_HOME
+
+include tools/flow.mk
+
+S = flow/settings
+SDC = $(wildcard constraints/*.sdc)
+
+.PHONY: all synth floorplan rules pdn scan global_place place picture ci-flow check-floorplan check-utilization equivalence early FORCE
+all: place
+
+# STAGES
+# A stage runs again only when the content of its inputs changes: inputs.sha256 is rewritten
+# only when the sums differ, and the stage's done stamp depends on it alone. The stage before
+# is brought up to date first.
+# stage name, input files, stage before, recipe
+define stage
+$(BUILD)/$(1)/inputs.sha256: FORCE | $(if $(3),$(BUILD)/$(3)/done)
+	@mkdir -p $$(@D)
+	@{ echo "COLS_PER_CYCLE=$(COLS_PER_CYCLE) CHIEN_WIDTH=$(CHIEN_WIDTH)"; sha256sum $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha256
+	@echo "== $(1)"
+	@date +%s > $(BUILD)/$(1)/started
+	$(4) > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(1).log; exit 1; }
+	@echo "$(1) took $$$$(( $$$$(date +%s) - $$$$(cat $(BUILD)/$(1)/started) )) s" | tee $(BUILD)/$(1)/time.txt
+	@touch $$@
+
+$(1): $(BUILD)/$(1)/done
+endef
+
+$(eval $(call stage,synth,$(RTL_FILES) tools/synth.tcl $(S)/common.tcl $(SDC),,$(SYNTHESIS)))
+$(eval $(call stage,floorplan,flow/floorplan.tcl $(S)/common.tcl $(S)/floorplan.tcl $(S)/scan.tcl $(BUILD)/synth/$(TOP).v,synth,$(LAYOUT) flow/floorplan.tcl))
+$(eval $(call stage,rules,flow/rules.tcl $(S)/common.tcl $(S)/rules.tcl $(BUILD)/floorplan/floorplan.odb,floorplan,$(LAYOUT) flow/rules.tcl))
+$(eval $(call stage,pdn,flow/pdn.tcl $(S)/common.tcl $(S)/rules.tcl $(S)/pdn.tcl $(BUILD)/rules/rules.odb,rules,$(LAYOUT) flow/pdn.tcl))
+$(eval $(call stage,scan,flow/scan_swap.tcl $(S)/common.tcl $(S)/scan.tcl $(BUILD)/pdn/pdn.odb,pdn,$(LAYOUT) flow/scan_swap.tcl))
+$(eval $(call stage,global_place,flow/global_place.tcl $(S)/common.tcl $(S)/scan.tcl $(S)/place.tcl $(SDC) $(BUILD)/scan/scan.odb $(BUILD)/rules/padding.tcl,scan,$(LAYOUT) flow/global_place.tcl))
+$(eval $(call stage,place,flow/place.tcl $(S)/common.tcl $(S)/place.tcl $(SDC) $(BUILD)/global_place/global_place.odb $(BUILD)/rules/padding.tcl,global_place,$(LAYOUT) flow/place.tcl))
+
+FORCE:
+
+# PICTURE
+picture: $(BUILD)/place/done
+	$(PICTURE) scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
+	convert $(BUILD)/place/layout_placed.png -resize 800x -colors 64 doc/layout_placed.png
+
+# CHECKS
+check-floorplan: $(BUILD)/global_place/done
+	$(LAYOUT) scripts/check_floorplan.tcl
+
+check-utilization: $(BUILD)/global_place/done
+	$(LAYOUT) scripts/check_utilization.tcl
+
+equivalence: $(BUILD)/global_place/done
+	$(equivalence)
+
+early: $(BUILD)/global_place/done
+	signoff run signoff/$(TOP).toml --early $(BUILD)/global_place/global_place.def --out $(BUILD)/signoff_early
+
+# The flow through global placement, then the checks on its result
+ci-flow: $(BUILD)/global_place/done
+	$(call unmatched_constraints,$(BUILD)/global_place/global_place.log)
+	$(MAKE) --no-print-directory check-floorplan check-utilization equivalence early
