@@ -45,7 +45,7 @@ define equivalence
 	  echo "budget_wall_s: 1800"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(EQUIVALENCE_DIR)/job.yaml
-	cd $(realpath $(EQUIVALENCE_DIR)) && eqcheck --config job.yaml > run.log 2>&1 \
+	cd "$$(realpath $(EQUIVALENCE_DIR))" && eqcheck --config job.yaml > run.log 2>&1 \
 	  || { tail -20 run.log; exit 1; }
 	@tail -3 $(EQUIVALENCE_DIR)/run.log
 endef
