@@ -238,6 +238,8 @@ module baskunchak_fec #(
   logic        hist_error;
   logic [31:0] hist_count;
   logic        record_dropped;
+  logic        sweep_done;
+  logic [8:0]  record_level;
 
   analyzer u_analyzer (
     .clk               (clk_core),
@@ -262,7 +264,9 @@ module baskunchak_fec #(
     .hist_done         (hist_done),
     .hist_error        (hist_error),
     .hist_count        (hist_count),
-    .record_dropped    (record_dropped)
+    .record_dropped    (record_dropped),
+    .sweep_done        (sweep_done),
+    .record_level      (record_level)
   );
 
   // REGISTERS AND RING NODE
@@ -299,7 +303,9 @@ module baskunchak_fec #(
     .hist_index       (hist_index),
     .hist_done        (hist_done),
     .hist_error       (hist_error),
-    .hist_count       (hist_count)
+    .hist_count       (hist_count),
+    .sweep_done       (sweep_done),
+    .record_level     (record_level)
   );
 
   ring_node u_ring_node (
