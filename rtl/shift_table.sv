@@ -47,9 +47,13 @@ module shift_table #(
   end
 
   // SHIFT REGISTERS
+  // The write rotator turns the flips back toward higher indices by rotating the other way
+  // round by 128 - s.
   always_ff @(posedge clk) begin
     read_shift <= lookup;
-    write_shift <= read_shift;
+    for (int k = 0; k < SLOTS; k++) begin
+      write_shift[k] <= 7'd0 - read_shift[k];
+    end
   end
 
 endmodule

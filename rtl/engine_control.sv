@@ -1,0 +1,337 @@
+// Schedule of the LDPC engine: decode sequence, store requests, vote rules, zero test and finish.
+module engine_control #(
+  parameter int COLS_PER_CYCLE = 2
+) (
+  input  logic                          clk,
+  input  logic                          reset,
+
+  // DECODE HANDSHAKE
+  input  logic                          decode_ready,
+  output logic                          decode_start,
+  output logic                          decode_done,
+
+  // STORE REQUESTS
+  output logic                          y_read,
+  output logic [6:0]                    y_row,
+  output logic                          d_read,
+  output logic [6:0]                    d_row,
+  output logic                          d_write,
+  output logic [6:0]                    d_write_row,
+
+  // SETTINGS
+  input  logic [4:0]                    iteration_limit,
+  input  logic [71:0]                   weight_table,
+
+  // DATAPATH CONTROL
+  output logic                          datapath_enable,
+  output logic                          ring_clear,
+  output logic                          ring_phase,     // column of the step at the vote stage
+  output logic [6:0]                    table_step,
+  output logic                          table_phase,
+  output logic                          use_received,
+  output logic                          use_decisions,
+  output logic [COLS_PER_CYCLE-1:0][1:0] same_rule,
+  output logic [COLS_PER_CYCLE-1:0][3:0] differ_rule,
+  input  logic                          nonzero,
+  output logic                          count_valid,    // flip registers hold an iteration's flips
+  output logic                          residual_start,
+  output logic                          residual_window,
+
+  // FIGURES
+  output logic                          stats_valid,
+  output logic [4:0]                    stats_iterations,
+  output logic                          stats_converged,
+  output logic [11:0]                   stats_cycles
+);
+
+  localparam logic [4:0] MAX_LIMIT = (COLS_PER_CYCLE == 2) ? 5'd18 : 5'd8;
+  localparam logic LAST_PHASE = (COLS_PER_CYCLE == 2) ? 1'b0 : 1'b1;
+
+  // START AND SETTINGS
+  logic       busy;
+  logic [4:0] limit;
+  logic [71:0] weights;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      decode_start <= 1'b0;
+      busy <= 1'b0;
+    end else begin
+      decode_start <= decode_ready & ~busy & ~decode_start;
+      if (decode_start) begin
+        busy <= 1'b1;
+      end else if (decode_done) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decode_start) begin
+      if (iteration_limit == 5'd0) begin
+        limit <= 5'd1;
+      end else if (iteration_limit > MAX_LIMIT) begin
+        limit <= MAX_LIMIT;
+      end else begin
+        limit <= iteration_limit;
+      end
+      weights <= weight_table;
+    end
+  end
+
+  // The gated datapath must see reset too, so its clock runs while reset is asserted.
+  assign datapath_enable = busy | reset;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ring_clear <= 1'b1;
+      ring_phase <= 1'b0;
+    end else begin
+      ring_clear <= decode_start;
+      ring_phase <= busy & ~ring_phase & (COLS_PER_CYCLE == 1);
+    end
+  end
+
+  // ISSUE STAGE
+  // The issue registers are the read requests: a column is read two cycles before its vote.
+  logic       issue_active;
+  logic [4:0] issue_pass;
+  logic [6:0] issue_step;
+  logic       issue_phase;
+  logic       stop_now;
+  logic       stop_pending;
+  logic       step_end;
+  logic       pass_end;
+  logic       issue_ends;
+  logic [4:0] next_pass;
+  logic [6:0] next_step;
+  logic       next_phase;
+  logic       decision_read_next;
+
+  assign step_end = (issue_phase == LAST_PHASE);
+  assign pass_end = step_end & (issue_step == 7'd127);
+  assign issue_ends = (pass_end & (issue_pass == limit)) | (step_end & (stop_now | stop_pending));
+  assign next_phase = (COLS_PER_CYCLE == 1) & ~issue_phase;
+  assign next_step = step_end ? issue_step + 7'd1 : issue_step;
+  assign next_pass = pass_end ? issue_pass + 5'd1 : issue_pass;
+
+  // With one column per cycle the decisions of a step are read in the second cycle of the step
+  // before it, one cycle ahead of the received bits, so that the write-back of each step falls
+  // in a cycle without a working-store read.
+  if (COLS_PER_CYCLE == 2) begin : g_decision_read_pairs
+    assign decision_read_next = (next_pass >= 5'd2);
+  end else begin : g_decision_read_columns
+    logic [4:0] following_pass;
+    assign following_pass = (next_step == 7'd127) ? next_pass + 5'd1 : next_pass;
+    assign decision_read_next = next_phase & (following_pass >= 5'd2) & (following_pass <= limit);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_active <= 1'b0;
+      y_read <= 1'b0;
+      d_read <= 1'b0;
+    end else if (decode_start) begin
+      issue_active <= 1'b1;
+      y_read <= 1'b1;
+      d_read <= 1'b0;
+    end else if (issue_active) begin
+      issue_active <= ~issue_ends;
+      y_read <= ~issue_ends;
+      d_read <= ~issue_ends & decision_read_next;
+    end else begin
+      y_read <= 1'b0;
+      d_read <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decode_start) begin
+      issue_pass <= 5'd0;
+      issue_step <= 7'd0;
+      issue_phase <= 1'b0;
+      y_row <= 7'd0;
+      d_row <= 7'd0;
+    end else if (issue_active) begin
+      issue_pass <= next_pass;
+      issue_step <= next_step;
+      issue_phase <= next_phase;
+      y_row <= next_step;
+      d_row <= next_step + 7'(COLS_PER_CYCLE == 1);
+    end
+  end
+
+  // TABLE STAGE
+  logic                      table_valid;
+  logic [4:0]                table_pass;
+  logic [4:0]                weight_index;
+  logic [3:0]                weight;
+  logic [1:0]                same_now;
+  logic [3:0]                differ_now;
+  logic [COLS_PER_CYCLE-1:0] column_exists;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      table_valid <= 1'b0;
+    end else begin
+      table_valid <= issue_active;
+    end
+    table_pass <= issue_pass;
+    table_step <= issue_step;
+    table_phase <= issue_phase;
+  end
+
+  assign weight_index = table_pass - 5'd1;
+  assign weight = 4'(weights >> (4 * weight_index));
+
+  // Column 255 does not exist, so the second column of step 127 never votes.
+  if (COLS_PER_CYCLE == 2) begin : g_exists_pairs
+    assign column_exists = {table_step != 7'd127, 1'b1};
+  end else begin : g_exists_columns
+    assign column_exists = ~((table_step == 7'd127) & table_phase);
+  end
+
+  // Vote rules from the channel weight: with d == y a bit flips at u >= floor((15 + w) / 5) + 1,
+  // with d != y at u >= max(1, ceil((15 - w) / 5)). The initialization pass forces d to zero and
+  // flips every bit that differs, which is every bit with y = 1.
+  always_comb begin
+    same_now = 2'b00;
+    differ_now = 4'b0000;
+    if (table_pass == 5'd0) begin
+      differ_now = 4'b0001;
+    end else if (weight <= 4'd4) begin
+      same_now = 2'b01;
+      differ_now = 4'b1000;
+    end else if (weight <= 4'd9) begin
+      same_now = 2'b10;
+      differ_now = 4'b0100;
+    end else begin
+      differ_now = 4'b0010;
+    end
+  end
+
+  // VOTE STAGE
+  logic       vote_valid;
+  logic [4:0] vote_pass;
+  logic [6:0] vote_step;
+  logic       vote_phase;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      vote_valid <= 1'b0;
+      same_rule <= '0;
+      differ_rule <= '0;
+      use_received <= 1'b0;
+      use_decisions <= 1'b0;
+    end else begin
+      vote_valid <= table_valid;
+      for (int c = 0; c < COLS_PER_CYCLE; c++) begin
+        same_rule[c] <= (table_valid & column_exists[c]) ? same_now : 2'b00;
+        differ_rule[c] <= (table_valid & column_exists[c]) ? differ_now : 4'b0000;
+      end
+      use_received <= table_valid & (table_pass == 5'd1);
+      use_decisions <= table_valid & (table_pass >= 5'd2);
+    end
+    vote_pass <= table_pass;
+    vote_step <= table_step;
+    vote_phase <= table_phase;
+  end
+
+  // WRITE-BACK
+  // Decisions go back three cycles after their read with two columns per cycle and two cycles
+  // after the second column's vote with one, an odd distance from every working-store read.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      d_write <= 1'b0;
+    end else begin
+      d_write <= vote_valid & (vote_pass != 5'd0) & (vote_phase == LAST_PHASE);
+    end
+    d_write_row <= vote_step;
+  end
+
+  // UPDATE STAGE
+  logic       update_last;
+  logic       test_start;
+  logic       test_wait;
+  logic       test_ready;
+  logic [4:0] test_pass;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_valid <= 1'b0;
+      update_last <= 1'b0;
+      test_start <= 1'b0;
+      test_wait <= 1'b0;
+      test_ready <= 1'b0;
+    end else begin
+      count_valid <= vote_valid & (vote_pass != 5'd0);
+      update_last <= vote_valid & (vote_step == 7'd127) & ~vote_phase;
+      test_start <= update_last;
+      test_wait <= test_start;
+      test_ready <= test_wait;
+    end
+    if (vote_valid & (vote_step == 7'd127) & ~vote_phase) begin
+      test_pass <= vote_pass;
+    end
+  end
+
+  // ZERO TEST
+  // test_start marks the first cycle whose ring state holds all flips of a pass; the ring's
+  // registered zero test of that state is seen two cycles later, in the test_ready cycle.
+  logic       final_pass;
+  logic [3:0] window_left;
+  logic [3:0] finish_left;
+
+  assign final_pass = test_ready & (test_pass != 5'd0) & (~nonzero | (test_pass == limit));
+  assign stop_now = test_ready & (test_pass != 5'd0) & ~nonzero;
+  assign residual_start = test_start;
+  assign residual_window = test_start | (window_left != 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stop_pending <= 1'b0;
+      window_left <= 4'd0;
+      finish_left <= 4'd0;
+      decode_done <= 1'b0;
+      stats_valid <= 1'b0;
+    end else begin
+      if (decode_start) begin
+        stop_pending <= 1'b0;
+      end else if (stop_now) begin
+        stop_pending <= 1'b1;
+      end
+      if (test_start) begin
+        window_left <= 4'd15;
+      end else if (window_left != 4'd0) begin
+        window_left <= window_left - 4'd1;
+      end
+      if (final_pass) begin
+        finish_left <= 4'd15;
+      end else if (finish_left != 4'd0) begin
+        finish_left <= finish_left - 4'd1;
+      end
+      decode_done <= (finish_left == 4'd1);
+      stats_valid <= (finish_left == 4'd1);
+    end
+  end
+
+  // FIGURES
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stats_iterations <= 5'd0;
+      stats_converged <= 1'b0;
+      stats_cycles <= 12'd0;
+    end else begin
+      if (final_pass) begin
+        stats_iterations <= test_pass;
+        stats_converged <= ~nonzero;
+      end
+      if (decode_start) begin
+        stats_cycles <= 12'd1;
+      end else if (busy & ~decode_done & (stats_cycles != 12'hfff)) begin
+        stats_cycles <= stats_cycles + 12'd1;
+      end
+    end
+  end
+
+endmodule

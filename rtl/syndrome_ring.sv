@@ -1,0 +1,49 @@
+// Syndrome ring of 16 block-row positions of 128 checks, with its zero test and residual row.
+module syndrome_ring #(
+  parameter int COLS_PER_CYCLE = 2
+) (
+  input  logic                 clk,
+  input  logic                 clear,
+  input  logic                 move,          // the ring moves one position at the end of this cycle
+  input  logic [15:0][127:0]   update,        // rotated flips, already on their target positions
+  output logic [15:0][127:0]   rows,
+  output logic [127:0]         residual_row,
+  output logic                 nonzero        // ring state of two cycles ago was not zero
+);
+
+  // RING STATE
+  // Position p holds block row (p + step) mod 16, so the ring moves one position per step:
+  // every cycle with two columns per cycle, at the end of the second cycle with one.
+  logic [15:0][127:0] kept;
+  logic [15:0][127:0] next_rows;
+
+  for (genvar p = 0; p < 16; p++) begin : g_position
+    localparam int FOLLOWING = (p + 1) % 16;
+
+    logic [127:0] source;
+
+    assign source = move ? rows[FOLLOWING] : rows[p];
+    assign kept[p] = source & ~{128{clear}};
+
+    assign next_rows[p] = kept[p] ^ update[p];
+  end
+
+  always_ff @(posedge clk) begin
+    rows <= next_rows;
+  end
+
+  // ZERO TEST
+  logic [15:0] row_nonzero;
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 16; p++) begin
+      row_nonzero[p] <= |rows[p];
+    end
+    nonzero <= |row_nonzero;
+  end
+
+  // RESIDUAL ROW
+  // With one column per cycle the ring holds for two cycles, so positions 0 and 8 alternate.
+  assign residual_row = ((COLS_PER_CYCLE == 1) & move) ? rows[8] : rows[0];
+
+endmodule
