@@ -1359,6 +1359,7 @@ module baskunchak_fec_tb;
     repeat (6) @(posedge clk_lane);
     #(lane_ns * 0.6);
     release_lane_reset();
+    #0.001;
     start_codeword_now(SHORT, 2);
     queue_codeword(SHORT, 3);
     queue_codeword(SHORT, 0);
@@ -1395,6 +1396,9 @@ module baskunchak_fec_tb;
     logic [31:0] count;
     ready_percent = 100;
     release_core_reset();
+
+    // Step past clock edges of this instant so that the drivers have acted
+    #0.001;
     start_codeword_now(set, index);
     queue_codeword(set, next_index);
     id = new_request(READ_REQUEST, first_ring_address, 32'd0, first_ring_address != ADDR_HIST_READ_CLEAR, 1'b1,
@@ -1558,6 +1562,7 @@ module baskunchak_fec_tb;
     ring_release_time = $realtime;
     note("rst_ring_n released");
     ring_queue.delete();
+    #0.001;
     id = new_request(READ_REQUEST, address, 32'd0, 1'b1, 1'b0, 1'b0, 32'd0);
     requests[id].maybe_ignored = 1'b1;
     if (clk_ring == 1'b0) begin
@@ -1733,12 +1738,12 @@ module baskunchak_fec_tb;
     ready_percent = 0;
     sent = 0;
     dropped = 0;
-    while (sent < 300 && dropped == 0) begin
+    while (sent < 320 && dropped < 2) begin
       while (lane_queue.size() > LANE_WORDS)
         @(negedge clk_lane);
       queue_codeword(SHORT, sent % set_size[SHORT]);
       sent++;
-      if (sent >= 256 && sent % 2 == 0)
+      if (sent >= 256)
         read_register(ADDR_DROPPED_RECORDS, 1'b0, 32'd0, dropped);
     end
     wait_lane_empty();
@@ -1798,7 +1803,7 @@ module baskunchak_fec_tb;
     load_set(LIMIT);
     case (test_name)
       "workload":    watchdog_ns = 80000.0;
-      "record_full": watchdog_ns = 600000.0;
+      "record_full": watchdog_ns = 800000.0;
       default:       watchdog_ns = 60000.0;
     endcase
     foreach (histogram[i]) histogram[i] = 0;
