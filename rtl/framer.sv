@@ -37,7 +37,6 @@ module framer
   frame_state_t frame_state;
   logic [8:0]   word_count;        // index of the next word in the codeword
   logic         storing;           // the codeword has a load store
-  logic         storing_pending;   // its sof met a commit, store decided one cycle later
   logic [15:0]  sequence_number;
   logic         framing_flag;
   logic         dropped_flag;
@@ -77,18 +76,13 @@ module framer
   end
 
   // STORE DECISION
-  // The store is decided at the sof. In the cycle of a commit the loading store is about to
-  // change, so a sof that meets one looks at load_available again in the next cycle.
+  // Lane words reach the framer at most once in three core cycles, so a sof never meets
+  // the commit of the codeword before it, and load_available already shows the next store.
   always_ff @(posedge clk) begin
     if (reset) begin
       storing <= 1'b0;
-      storing_pending <= 1'b0;
     end else if (codeword_start) begin
-      storing <= load_available && !load_commit;
-      storing_pending <= load_commit;
-    end else if (storing_pending) begin
       storing <= load_available;
-      storing_pending <= 1'b0;
     end
   end
 
@@ -155,6 +149,13 @@ module framer
       dropped_flag <= 1'b1;
     end else if (codeword_short || surplus_first) begin
       framing_flag <= 1'b1;
+    end
+  end
+
+  // RATE CHECK
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(codeword_start && load_commit));
     end
   end
 
