@@ -103,9 +103,10 @@ A sof always starts a new codeword. A sof in the words state ends a short codewo
 counts one framing error; its rows already written stay in the load store and are written
 over by the next codeword. ``lane_in_reset`` returns the framer to search.
 
-The codeword has a load store when ``load_available`` is high at its sof. In the cycle of a
-``load_commit`` the loading store is about to change, so a sof that meets a commit is
-decided one cycle later. Word ``4r + q`` is placed in bits ``64q + 63`` to ``64q`` of the row
+The codeword has a load store when ``load_available`` is high at its sof. At the specified
+clocks lane words reach the framer at least four core cycles apart, so a sof comes after
+``load_available`` has shown the store that follows a commit. An assertion checks that no
+sof meets a commit. Word ``4r + q`` is placed in bits ``64q + 63`` to ``64q`` of the row
 register, and the first word of a row clears the other three quarters, which leaves the
 upper half of row 127 at zero. ``load_write`` is raised after words ``4r + 3`` and after word
 509, with ``load_row`` equal to ``r``.
