@@ -76,7 +76,7 @@ module framer
   end
 
   // STORE DECISION
-  // Lane words reach the framer at most once in three core cycles, so a sof never meets
+  // Lane words reach the framer at least four core cycles apart, so a sof never meets
   // the commit of the codeword before it, and load_available already shows the next store.
   always_ff @(posedge clk) begin
     if (reset) begin
