@@ -24,7 +24,7 @@ module engine_control #(
 
   // DATAPATH CONTROL
   output logic                          datapath_enable,
-  output logic                          ring_clear,
+  output logic                          ring_sweep,     // rows leaving the residual positions are cleared
   output logic                          ring_phase,     // column of the step at the vote stage
   output logic [6:0]                    table_step,
   output logic                          table_phase,
@@ -57,7 +57,7 @@ module engine_control #(
       decode_start <= 1'b0;
       busy <= 1'b0;
     end else begin
-      decode_start <= decode_ready & ~busy & ~decode_start;
+      decode_start <= decode_ready & ~busy & ~decode_start & ~reset_sweep;
       if (decode_start) begin
         busy <= 1'b1;
       end else if (decode_done) begin
@@ -79,16 +79,30 @@ module engine_control #(
     end
   end
 
-  // The gated datapath must see reset too, so its clock runs while reset is asserted.
-  assign datapath_enable = busy | reset;
+  // RING SWEEP AFTER RESET
+  // A decode leaves the ring at zero, because it stops on a zero syndrome or sweeps the ring
+  // while the residual weight is counted. After reset the ring is swept for 16 cycles instead.
+  logic [4:0] reset_sweep_left;
+  logic       reset_sweep;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      ring_clear <= 1'b1;
+      reset_sweep_left <= 5'd16;
+    end else if (reset_sweep) begin
+      reset_sweep_left <= reset_sweep_left - 5'd1;
+    end
+  end
+
+  assign reset_sweep = (reset_sweep_left != 5'd0);
+
+  // The gated datapath must see reset too, so its clock runs while reset is asserted.
+  assign datapath_enable = busy | reset | reset_sweep;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       ring_phase <= 1'b0;
     end else begin
-      ring_clear <= decode_start;
-      ring_phase <= busy & ~ring_phase & (COLS_PER_CYCLE == 1);
+      ring_phase <= (busy | reset_sweep) & ~ring_phase & (COLS_PER_CYCLE == 1);
     end
   end
 
@@ -250,6 +264,8 @@ module engine_control #(
   end
 
   // UPDATE STAGE
+  // The idle cycle of step 127 with one column per cycle is not counted, because the residual
+  // window that follows it shares the flip count.
   logic       update_last;
   logic       test_start;
   logic       test_wait;
@@ -264,7 +280,7 @@ module engine_control #(
       test_wait <= 1'b0;
       test_ready <= 1'b0;
     end else begin
-      count_valid <= vote_valid & (vote_pass != 5'd0);
+      count_valid <= vote_valid & (vote_pass != 5'd0) & ~((COLS_PER_CYCLE == 1) & (vote_step == 7'd127) & vote_phase);
       update_last <= vote_valid & (vote_step == 7'd127) & ~vote_phase;
       test_start <= update_last;
       test_wait <= test_start;
@@ -284,8 +300,13 @@ module engine_control #(
 
   assign final_pass = test_ready & (test_pass != 5'd0) & (~nonzero | (test_pass == limit));
   assign stop_now = test_ready & (test_pass != 5'd0) & ~nonzero;
-  assign residual_start = test_start;
-  assign residual_window = test_start | (window_left != 4'd0);
+
+  // RESIDUAL WINDOW
+  // Only the last allowed iteration needs a residual count: a decode that stops earlier has a
+  // zero syndrome. The window is the 16 cycles from test_start, in which no flips land.
+  assign residual_start = test_start & (test_pass == limit);
+  assign residual_window = residual_start | (window_left != 4'd0);
+  assign ring_sweep = residual_window | reset_sweep;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -300,7 +321,7 @@ module engine_control #(
       end else if (stop_now) begin
         stop_pending <= 1'b1;
       end
-      if (test_start) begin
+      if (residual_start) begin
         window_left <= 4'd15;
       end else if (window_left != 4'd0) begin
         window_left <= window_left - 4'd1;

@@ -21,15 +21,18 @@ module engine_figures #(
   localparam int COUNT_BITS = $clog2(WIDTH + 1);
 
   // POPCOUNTS
+  // The residual rows share the flip count, because no flips are made in the residual window.
+  logic [WIDTH-1:0]      counted;
   logic [COUNT_BITS-1:0] flip_count;
   logic [COUNT_BITS-1:0] gain_count;
-  logic [7:0]            residual_count;
+
+  assign counted = flips | WIDTH'(residual_row & {128{residual_window}});
 
   popcount #(
     .WIDTH (WIDTH)
   ) u_flip_count (
     .clk   (datapath_clk),
-    .bits  (flips),
+    .bits  (counted),
     .count (flip_count)
   );
 
@@ -39,14 +42,6 @@ module engine_figures #(
     .clk   (datapath_clk),
     .bits  (gains),
     .count (gain_count)
-  );
-
-  popcount #(
-    .WIDTH (128)
-  ) u_residual_count (
-    .clk   (datapath_clk),
-    .bits  (residual_row),
-    .count (residual_count)
   );
 
   // ALIGNMENT WITH THE COUNTS
@@ -96,10 +91,12 @@ module engine_figures #(
       end else if (delta_valid) begin
         stats_corrections <= stats_corrections + 16'(delta);
       end
-      if (start_delay[1]) begin
-        stats_residual <= 12'(residual_count);
+      if (decode_start) begin
+        stats_residual <= 12'd0;
+      end else if (start_delay[1]) begin
+        stats_residual <= 12'(flip_count);
       end else if (window_delay[1]) begin
-        stats_residual <= stats_residual + 12'(residual_count);
+        stats_residual <= stats_residual + 12'(flip_count);
       end
     end
   end

@@ -73,7 +73,7 @@ module ldpc_engine #(
   // CONTROL
   logic                           datapath_enable;
   logic                           datapath_clk;
-  logic                           ring_clear;
+  logic                           ring_sweep;
   logic                           ring_phase;
   logic [6:0]                     table_step;
   logic                           table_phase;
@@ -103,7 +103,7 @@ module ldpc_engine #(
     .iteration_limit  (iteration_limit),
     .weight_table     (weight_table),
     .datapath_enable  (datapath_enable),
-    .ring_clear       (ring_clear),
+    .ring_sweep       (ring_sweep),
     .ring_phase       (ring_phase),
     .table_step       (table_step),
     .table_phase      (table_phase),
@@ -158,7 +158,7 @@ module ldpc_engine #(
     .COLS_PER_CYCLE (COLS_PER_CYCLE)
   ) u_ring (
     .clk          (datapath_clk),
-    .clear        (ring_clear),
+    .sweep        (ring_sweep),
     .move         (ring_move),
     .update       (update),
     .rows         (rows),

@@ -3,7 +3,7 @@ module syndrome_ring #(
   parameter int COLS_PER_CYCLE = 2
 ) (
   input  logic                 clk,
-  input  logic                 clear,
+  input  logic                 sweep,         // clear the rows that leave positions 0 and 8
   input  logic                 move,          // the ring moves one position at the end of this cycle
   input  logic [15:0][127:0]   update,        // rotated flips, already on their target positions
   output logic [15:0][127:0]   rows,
@@ -17,13 +17,17 @@ module syndrome_ring #(
   logic [15:0][127:0] kept;
   logic [15:0][127:0] next_rows;
 
+  // The sweep clears the ring in the 16 cycles in which the residual weight is counted: the row
+  // counted at position 0 (or 8) is zeroed as it moves on.
   for (genvar p = 0; p < 16; p++) begin : g_position
     localparam int FOLLOWING = (p + 1) % 16;
+    localparam bit SWEPT = (p == 15) || ((COLS_PER_CYCLE == 1) && (p == 7));
 
-    logic [127:0] source;
-
-    assign source = move ? rows[FOLLOWING] : rows[p];
-    assign kept[p] = source & ~{128{clear}};
+    if (SWEPT) begin : g_swept
+      assign kept[p] = move ? (rows[FOLLOWING] & ~{128{sweep}}) : rows[p];
+    end else begin : g_kept
+      assign kept[p] = move ? rows[FOLLOWING] : rows[p];
+    end
 
     assign next_rows[p] = kept[p] ^ update[p];
   end
