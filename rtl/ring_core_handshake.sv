@@ -35,14 +35,24 @@ module ring_core_handshake (
   );
 
   // READY
-  // After a core reset the request line may still be high from an access that the reset
-  // cut short. Such a request is not performed but answered with an error, and a request
-  // is taken only once the line has been seen low.
+  // After a core reset, ready stays low until the request line has been low for 24 cycles.
+  // The ring side can still claim a request on the old ready level for two ring cycles, and
+  // the wait makes sure that such a request is seen here, and left alone, before ready rises.
+  localparam int READY_DELAY = 24;
+
+  logic [4:0] quiet_cycles;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      quiet_cycles <= 5'd0;
       ready <= 1'b0;
-    end else if (!request_seen) begin
-      ready <= 1'b1;
+    end else if (!ready) begin
+      if (request_seen) begin
+        quiet_cycles <= 5'd0;
+      end else begin
+        quiet_cycles <= quiet_cycles + 5'd1;
+      end
+      ready <= ~request_seen & (quiet_cycles == 5'(READY_DELAY - 1));
     end
   end
 
@@ -55,10 +65,8 @@ module ring_core_handshake (
 
   handshake_t state;
   logic       take;
-  logic       refuse;
 
   assign take = (state == IDLE) & ready & request_seen;
-  assign refuse = (state == IDLE) & ~ready & request_seen;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -71,9 +79,6 @@ module ring_core_handshake (
         IDLE: begin
           if (take) begin
             state <= ACCESS;
-          end else if (refuse) begin
-            state <= ACKNOWLEDGE;
-            acknowledge <= 1'b1;
           end
         end
         ACCESS: begin
@@ -104,10 +109,7 @@ module ring_core_handshake (
   end
 
   always_ff @(posedge clk) begin
-    if (refuse) begin
-      response_error <= 1'b1;
-      response_data <= 32'd0;
-    end else if (state == ACCESS && reg_done) begin
+    if (state == ACCESS && reg_done) begin
       response_error <= reg_error;
       response_data <= reg_rdata;
     end

@@ -63,7 +63,7 @@ module ring_node
   );
 
   // The core side's ready flag stands for the core reset here. It is low during the reset
-  // and until the core side has seen the request line low.
+  // and for a while after it, so that even a short core reset is seen.
   sync_bit #(
     .WIDTH (1)
   ) u_core_ready_sync (
@@ -132,7 +132,7 @@ module ring_node
           end
         end
         WAIT: begin
-          if (acknowledge_seen) begin
+          if (!core_ready_seen || acknowledge_seen) begin
             state <= RESPOND;
             request <= 1'b0;
           end
@@ -154,8 +154,12 @@ module ring_node
     end
   end
 
+  // A core reset seen in the same cycle as the acknowledge takes precedence.
   always_ff @(posedge clk_ring) begin
-    if (state == WAIT && acknowledge_seen) begin
+    if (state == WAIT && !core_ready_seen) begin
+      response_type <= RING_ERROR;
+      response_value <= 32'd0;
+    end else if (state == WAIT && acknowledge_seen) begin
       response_type <= response_error ? RING_ERROR : RING_RESPONSE;
       response_value <= response_error ? 32'd0 : response_data;
     end
