@@ -809,6 +809,7 @@ module baskunchak_fec_tb;
     int          claimed_cycle;
     realtime     core_reset_time;
     bit          maybe_ignored;
+    bit          late;
   } request_t;
 
   slot_t    ring_queue [$];
@@ -818,6 +819,7 @@ module baskunchak_fec_tb;
   int       ring_reset_cycles = 0;
   int       pending = -1;
   int       abandoned = -1;
+  int       timed_out = -1;
   int       last_response_cycle = -100;
   bit       ring_checking = 1'b0;
   int       forwarded_words = 0;
@@ -853,6 +855,14 @@ module baskunchak_fec_tb;
 
   function automatic void take_response(logic [47:0] word);
     request_t r;
+    if (pending < 0 && timed_out >= 0 && !is_request(word) &&
+        ring_address(word) == ring_address(requests[timed_out].word)) begin
+      fail($sformatf("response %h to request %h arrived %0d ring cycles after the claim", word,
+                     requests[timed_out].word, ring_cycle - requests[timed_out].claimed_cycle));
+      timed_out = -1;
+      last_response_cycle = ring_cycle;
+      return;
+    end
     if (pending < 0) begin
       if (abandoned >= 0 && ring_reset_cycles <= RING_GRACE && !rst_ring_n && !is_request(word) &&
           ring_address(word) == ring_address(requests[abandoned].word))
@@ -954,6 +964,12 @@ module baskunchak_fec_tb;
     if (!slot.valid) begin
       if (out_valid)
         take_response(word);
+      else if (pending >= 0 && !rst_core_n && requests[pending].core_reset_time > 0.0 &&
+               $realtime - requests[pending].core_reset_time > 6.0 * ring_ns && !requests[pending].late) begin
+        fail($sformatf("request %h: no error response in the first empty slot %0.0f ns after the core reset began",
+                       requests[pending].word, $realtime - requests[pending].core_reset_time));
+        requests[pending].late = 1'b1;
+      end
       return;
     end
     if (!is_request(slot.word) || ring_hop(slot.word) != 6'd0) begin
@@ -991,6 +1007,7 @@ module baskunchak_fec_tb;
         fail($sformatf("no response to request %h within %0d ring cycles", requests[pending].word,
                        RESPONSE_TIMEOUT));
         requests[pending].outcome = LOST;
+        timed_out = pending;
       end
       pending = -1;
     end
@@ -1023,6 +1040,7 @@ module baskunchak_fec_tb;
     r.claimed_cycle = 0;
     r.core_reset_time = -1.0;
     r.maybe_ignored = 1'b0;
+    r.late = 1'b0;
     requests.push_back(r);
     return requests.size() - 1;
   endfunction
@@ -1788,6 +1806,9 @@ module baskunchak_fec_tb;
     end
     if ($value$plusargs("cases=%s", case_root)) begin
     end
+    // The record FIFO run takes codewords as fast as the drain releases them unless told otherwise
+    if (test_name == "record_full")
+      lane_ns = 3.5;
     if ($value$plusargs("lane_ns=%f", lane_ns)) begin
     end
     if ($value$plusargs("ring_ns=%f", ring_ns)) begin
