@@ -1,4 +1,5 @@
 source flow/settings/common.tcl
+source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
 set out_dir $build/place
 file mkdir $out_dir
@@ -53,6 +54,7 @@ close $fanout
 
 # GLOBAL ROUTE
 global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt -verbose
+source flow/channel_report.tcl
 estimate_parasitics -global_routing
 report_worst_slack -max > $out_dir/timing_global_route.rpt
 report_tns >> $out_dir/timing_global_route.rpt
