@@ -18,7 +18,7 @@ include tools/flow.mk
 S = flow/settings
 SDC = $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan rules pdn scan global_place place picture ci-flow check-floorplan check-utilization equivalence early FORCE
+.PHONY: all synth floorplan rules pdn scan global_place place cts picture ci-flow check-floorplan check-utilization equivalence early FORCE
 all: place
 
 # STAGES
@@ -48,7 +48,8 @@ $(eval $(call stage,rules,flow/rules.tcl $(S)/common.tcl $(S)/rules.tcl $(BUILD)
 $(eval $(call stage,pdn,flow/pdn.tcl $(S)/common.tcl $(S)/rules.tcl $(S)/pdn.tcl $(BUILD)/rules/rules.odb,rules,$(LAYOUT) flow/pdn.tcl))
 $(eval $(call stage,scan,flow/scan_swap.tcl $(S)/common.tcl $(S)/scan.tcl $(BUILD)/pdn/pdn.odb,pdn,$(LAYOUT) flow/scan_swap.tcl))
 $(eval $(call stage,global_place,flow/global_place.tcl $(S)/common.tcl $(S)/scan.tcl $(S)/place.tcl $(SDC) $(BUILD)/scan/scan.odb $(BUILD)/rules/padding.tcl,scan,$(LAYOUT) flow/global_place.tcl))
-$(eval $(call stage,place,flow/place.tcl $(S)/common.tcl $(S)/place.tcl $(SDC) $(BUILD)/global_place/global_place.odb $(BUILD)/rules/padding.tcl,global_place,$(LAYOUT) flow/place.tcl))
+$(eval $(call stage,cts,flow/cts.tcl $(S)/common.tcl $(S)/place.tcl $(S)/cts.tcl tools/hooks.tcl $(SDC) $(BUILD)/place/place.odb $(BUILD)/rules/padding.tcl,place,$(LAYOUT) flow/cts.tcl))
+$(eval $(call stage,place,flow/place.tcl flow/channel_report.tcl $(S)/common.tcl $(S)/floorplan.tcl $(S)/place.tcl $(SDC) $(BUILD)/global_place/global_place.odb $(BUILD)/rules/padding.tcl,global_place,$(LAYOUT) flow/place.tcl))
 
 FORCE:
 

@@ -1,11 +1,9 @@
-# Holds a placed database and the flow's settings to the floorplan and scan targets: outline,
-# memory places and orientations, keep-outs, pin sides, reserved tracks, routing layers and
-# scan chains. CHECK_DB names another database than the global placement's.
 source flow/settings/common.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/rules.tcl
 source flow/settings/scan.tcl
 source flow/settings/place.tcl
+# CHECK_DB names another database than the global placement's.
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/global_place/global_place.odb"}]
 read_db $database
 set db [ord::get_db]

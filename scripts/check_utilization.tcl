@@ -1,8 +1,7 @@
-# Utilization (standard cells, taps and memories over the core) and the SLVT share of the
-# standard-cell instances, on the latest placed or routed database.
-# CHECK_DB names another database; CHECK_FINAL=1 holds utilization to the target window.
 source flow/settings/common.tcl
 source flow/settings/floorplan.tcl
+# CHECK_DB names another database; CHECK_FINAL=1 holds the utilization to the target window,
+# which only the routed block must meet.
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/global_place/global_place.odb"}]
 set final [expr {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL)}]
 read_db $database

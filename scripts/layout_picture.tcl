@@ -1,4 +1,3 @@
-# Picture of the placed block for the documents.
 source flow/settings/common.tcl
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
