@@ -1,5 +1,3 @@
-# Programs that run the flow's steps. The top Makefile includes this file.
-
 THREADS ?= 8
 
 # Synthesis: gatesyn, by tools/synth.tcl
@@ -40,6 +38,8 @@ define equivalence
 	  echo "clock: [clk_core, clk_lane, clk_ring]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_core_n: 0, rst_lane_n: 0, rst_ring_n: 0}"; \
+	  echo "reset_cycles: 6"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1800"; \

@@ -1,5 +1,3 @@
-# Synthesis with gatesyn (gatesyn tools/synth.tcl), from the flow's settings and the RTL list
-# and parameters that the Makefile exports.
 source flow/settings/common.tcl
 set out_dir $build/synth
 file mkdir $out_dir
