@@ -47,6 +47,22 @@ module engine_control #(
   localparam logic [4:0] MAX_LIMIT = (COLS_PER_CYCLE == 2) ? 5'd18 : 5'd8;
   localparam logic LAST_PHASE = (COLS_PER_CYCLE == 2) ? 1'b0 : 1'b1;
 
+  // RING SWEEP AFTER RESET
+  // A decode leaves the ring at zero, because it stops on a zero syndrome or sweeps the ring
+  // while the residual weight is counted. After reset the ring is swept for 16 cycles instead.
+  logic [4:0] reset_sweep_left;
+  logic       reset_sweep;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_sweep_left <= 5'd16;
+    end else if (reset_sweep) begin
+      reset_sweep_left <= reset_sweep_left - 5'd1;
+    end
+  end
+
+  assign reset_sweep = (reset_sweep_left != 5'd0);
+
   // START AND SETTINGS
   logic       busy;
   logic [4:0] limit;
@@ -78,22 +94,6 @@ module engine_control #(
       weights <= weight_table;
     end
   end
-
-  // RING SWEEP AFTER RESET
-  // A decode leaves the ring at zero, because it stops on a zero syndrome or sweeps the ring
-  // while the residual weight is counted. After reset the ring is swept for 16 cycles instead.
-  logic [4:0] reset_sweep_left;
-  logic       reset_sweep;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      reset_sweep_left <= 5'd16;
-    end else if (reset_sweep) begin
-      reset_sweep_left <= reset_sweep_left - 5'd1;
-    end
-  end
-
-  assign reset_sweep = (reset_sweep_left != 5'd0);
 
   // The gated datapath must see reset too, so its clock runs while reset is asserted.
   assign datapath_enable = busy | reset | reset_sweep;
