@@ -111,6 +111,25 @@ if {[dict size $stores] != 4 || $record_fifo eq "" || $histogram eq ""} {
   error "expected four frame stores, a record FIFO and a histogram macro: $stores $record_fifo $histogram"
 }
 
+# place_macro puts a macro's pins on the M4 tracks, which can push its edge a few nanometres
+# past the core's; such a macro is moved back inside by one M4 pitch.
+set m4_pitch [[$db getTech] findLayer M4]
+set m4_pitch [$m4_pitch getPitch]
+proc place_inside {name location orient} {
+  upvar block block m4_pitch pitch
+  lassign $location x y
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  set core [$block getCoreArea]
+  set box [[$block findInst $name] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  [$block findInst $name] setPlacementStatus PLACED
+  if {[$box yMax] > [$core yMax]} {
+    place_macro -macro_name $name -location [list $x [expr {$y - double($pitch) / $dbu}]] -orientation $orient
+  } elseif {[$box yMin] < [$core yMin]} {
+    place_macro -macro_name $name -location [list $x [expr {$y + double($pitch) / $dbu}]] -orientation $orient
+  }
+}
+
 set store_master [$db findMaster fakeram7_64x256]
 set store_width [expr {double([$store_master getWidth]) / $dbu}]
 set store_height [expr {double([$store_master getHeight]) / $dbu}]
@@ -124,8 +143,8 @@ set north_y [expr {$core_uy - $store_height}]
 set south_y $core_ly
 foreach {store y west_orient east_orient} [list 0 $north_y MY R0 1 $north_y MY R0 2 $south_y R180 MX 3 $south_y R180 MX] {
   set x [expr {$core_lx + ($store % 2) * $store_pitch}]
-  place_macro -macro_name [dict get $stores $store 0] -location [list $x $y] -orientation $west_orient
-  place_macro -macro_name [dict get $stores $store 1] -location [list [expr {$x + $store_width + $store_channel}] $y] -orientation $east_orient
+  place_inside [dict get $stores $store 0] [list $x $y] $west_orient
+  place_inside [dict get $stores $store 1] [list [expr {$x + $store_width + $store_channel}] $y] $east_orient
 }
 
 # Record FIFO in the north-east corner and the histogram right below it, both flush with the
@@ -136,13 +155,13 @@ set fifo_width [expr {double([$fifo_master getWidth]) / $dbu}]
 set fifo_height [expr {double([$fifo_master getHeight]) / $dbu}]
 set fifo_x [expr {$core_ux - $fifo_width}]
 set fifo_y [expr {$core_uy - $fifo_height}]
-place_macro -macro_name $record_fifo -location [list $fifo_x $fifo_y] -orientation R0
+place_inside $record_fifo [list $fifo_x $fifo_y] R0
 
 set histogram_master [$db findMaster fakeram7_256x32]
 set histogram_width [expr {double([$histogram_master getWidth]) / $dbu}]
 set histogram_height [expr {double([$histogram_master getHeight]) / $dbu}]
 set histogram_y [expr {double([[[$block findInst $record_fifo] getBBox] yMin]) / $dbu - $histogram_height}]
-place_macro -macro_name $histogram -location [list [expr {$core_ux - $histogram_width}] $histogram_y] -orientation R0
+place_inside $histogram [list [expr {$core_ux - $histogram_width}] $histogram_y] R0
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
