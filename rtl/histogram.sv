@@ -85,6 +85,7 @@ module histogram (
   logic        clearing;
   logic [7:0]  access_bin;
   logic [31:0] stored_count;
+  logic        saturated;
   logic [31:0] read_count;
 
   always_ff @(posedge clk) begin
@@ -112,6 +113,7 @@ module histogram (
     end
     if (step == CAPTURE) begin
       stored_count <= read_count;
+      saturated <= (read_count == 32'hffff_ffff);
     end
   end
 
@@ -146,7 +148,7 @@ module histogram (
       command_address <= access_bin;
       if (clearing) begin
         command_data <= 32'd0;
-      end else if (stored_count == 32'hffff_ffff) begin
+      end else if (saturated) begin
         command_data <= stored_count;
       end else begin
         command_data <= stored_count + 32'd1;
