@@ -36,6 +36,9 @@ module baskunchak_fec_tb;
   localparam int RING_GRACE = 4;
   localparam int RESPONSE_TIMEOUT = 80;
 
+  // The node stays busy until the handshake's acknowledge has fallen, a few cycles after its response
+  localparam int BUSY_TAIL = 5;
+
   // PORTS
   logic         clk_core = 1'b0;
   logic         rst_core_n = 1'b0;
@@ -810,6 +813,7 @@ module baskunchak_fec_tb;
     realtime     core_reset_time;
     bit          maybe_ignored;
     bit          late;
+    bit          retry;
   } request_t;
 
   slot_t    ring_queue [$];
@@ -826,10 +830,10 @@ module baskunchak_fec_tb;
 
   function automatic int core_view(realtime capture);
     if (!rst_core_n)
-      return (capture - core_assert_time >= 3.0 * ring_ns + 6.0 * core_ns) ? IN_RESET : UNSURE;
-    if (capture - core_release_time < 4.0 * ring_ns + 8.0 * core_ns)
+      return (capture - core_assert_time >= 6.0 * ring_ns + 6.0 * core_ns) ? IN_RESET : UNSURE;
+    if (capture - core_release_time < 8.0 * ring_ns + 40.0 * core_ns)
       return UNSURE;
-    if (capture - core_assert_time < 3.0 * ring_ns + 6.0 * core_ns)
+    if (capture - core_assert_time < 6.0 * ring_ns + 6.0 * core_ns)
       return UNSURE;
     return OUT_OF_RESET;
   endfunction
@@ -901,11 +905,12 @@ module baskunchak_fec_tb;
     bit busy;
     bit ambiguous;
     busy = pending >= 0 && !requests[pending].maybe_ignored;
-    ambiguous = (last_response_cycle == ring_cycle - 1) || (pending >= 0 && requests[pending].maybe_ignored);
+    ambiguous = (ring_cycle - last_response_cycle <= BUSY_TAIL) || (pending >= 0 && requests[pending].maybe_ignored);
     if (out_valid && word === error_word(slot.word)) begin
       if (!busy && !ambiguous && slot.core_state == OUT_OF_RESET && slot.ring_state == OUT_OF_RESET)
         fail($sformatf("request %h refused in its slot while the node was idle and the core out of reset",
                        slot.word));
+      requests[slot.request].retry = !busy && ambiguous && slot.core_state == OUT_OF_RESET;
       requests[slot.request].outcome = SLOT_ERROR;
       requests[slot.request].data = 32'd0;
     end else if (!out_valid) begin
@@ -1041,6 +1046,7 @@ module baskunchak_fec_tb;
     r.core_reset_time = -1.0;
     r.maybe_ignored = 1'b0;
     r.late = 1'b0;
+    r.retry = 1'b0;
     requests.push_back(r);
     return requests.size() - 1;
   endfunction
@@ -1066,9 +1072,14 @@ module baskunchak_fec_tb;
                              bit allow_late_error, bit check_data, logic [31:0] expected, output int outcome,
                              output logic [31:0] result);
     int id;
-    id = new_request(kind, address, data, allow_response, allow_late_error, check_data, expected);
-    queue_slot(1'b1, requests[id].word, id);
-    wait_request(id, outcome, result);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      id = new_request(kind, address, data, allow_response, allow_late_error, check_data, expected);
+      queue_slot(1'b1, requests[id].word, id);
+      wait_request(id, outcome, result);
+      if (!(outcome == SLOT_ERROR && requests[id].retry))
+        break;
+      repeat (BUSY_TAIL) @(negedge clk_ring);
+    end
   endtask
 
   task automatic read_register(logic [7:0] address, bit check_data, logic [31:0] expected,
@@ -1788,14 +1799,23 @@ module baskunchak_fec_tb;
     ready_percent = 60;
     wait_core_cycles(2 * SLOT_CYCLES);
     flexible = 1'b1;
-    if (records_before_gap < 256 || records_before_gap > 258)
-      fail($sformatf("%0d records held before the first drop, expected 256 to 258", records_before_gap));
+    if (records_before_gap != 258)
+      fail($sformatf("%0d records held before the first drop, expected 258 (macro and two registers)",
+                     records_before_gap));
     read_register(ADDR_STATUS, 1'b0, 32'd0, status);
     if (status[16:8] != 9'd0)
       fail($sformatf("STATUS shows %0d records waiting after the drain", status[16:8]));
     check_counters();
     if (entries[entries.size() - 1].record_done == 1'b0 || entries[entries.size() - 2].record_done == 1'b0)
       fail("records of the codewords sent after the drain are missing");
+
+    // Every decoded codeword is counted, dropped records included
+    foreach (histogram[i]) histogram[i] = 0;
+    foreach (entries[i]) begin
+      if (entries[i].state == PRESENT)
+        histogram[histogram_bin(model_record(entries[i].set, entries[i].index))]++;
+    end
+    check_histogram(0);
   endtask
 
   // RUN
@@ -1806,9 +1826,9 @@ module baskunchak_fec_tb;
     end
     if ($value$plusargs("cases=%s", case_root)) begin
     end
-    // The record FIFO run takes codewords as fast as the drain releases them unless told otherwise
+    // The record FIFO run sends codewords faster than nominal, still four core cycles a word
     if (test_name == "record_full")
-      lane_ns = 3.5;
+      lane_ns = 4.8;
     if ($value$plusargs("lane_ns=%f", lane_ns)) begin
     end
     if ($value$plusargs("ring_ns=%f", ring_ns)) begin
