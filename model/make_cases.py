@@ -226,7 +226,7 @@ its own check.
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--cols", type=int, choices=(1, 2), default=2)
+    parser.add_argument("--cols", type=int, choices=(1, 2), default=1)
     parser.add_argument("--seed", type=int, default=DEFAULT_SEED)
     parser.add_argument("--out", default=str(REPOSITORY / "tests" / "cases"))
     arguments = parser.parse_args()

@@ -1,6 +1,6 @@
 // OTU2e super-FEC analyzer: LDPC bit-flipping decoder, outer BCH and per-codeword records.
 module baskunchak_fec #(
-  parameter int COLS_PER_CYCLE = 2,
+  parameter int COLS_PER_CYCLE = 1,
   parameter int CHIEN_WIDTH = 64
 ) (
   // CORE CLOCK AND TEST
