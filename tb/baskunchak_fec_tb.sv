@@ -1344,6 +1344,14 @@ module baskunchak_fec_tb;
       fail("the limit-bound codeword of the workload set is not followed by a converging one");
     if (find_codeword(WORKLOAD, 1'b1, 0) < 0)
       fail("the workload set has no converging codeword");
+    begin
+      bit uncorrectable;
+      uncorrectable = 1'b0;
+      for (int i = 0; i < set_size[WORKLOAD]; i++)
+        uncorrectable |= record_fail(workload_record[i]) && workload_record[i][CONVERGED_BIT];
+      if (!uncorrectable)
+        fail("the workload set has no converged codeword with an uncorrectable BCH word");
+    end
     for (int i = 0; i < set_size[WORKLOAD]; i++)
       queue_codeword(WORKLOAD, i);
     wait_lane_empty();
@@ -1373,25 +1381,33 @@ module baskunchak_fec_tb;
     check_histogram(0);
   endtask
 
-  // rst_lane_n in mid-codeword with decodes and drains of earlier codewords in progress
+  // rst_lane_n in mid-codeword while the codeword before it is still being decoded
   task automatic test_lane_reset();
     int start;
+    int slow;
     ready_percent = 85;
-    queue_codeword(SHORT, 0);
+    slow = 0;
+    for (int i = 0; i < set_size[SHORT]; i++) begin
+      if (short_record[i][ITERATIONS_LSB +: 5] > short_record[slow][ITERATIONS_LSB +: 5])
+        slow = i;
+    end
+    queue_codeword(SHORT, slow);
     start = lane_driven + lane_queue.size();
-    queue_codeword(SHORT, 1);
+    queue_codeword(SHORT, (slow + 1) % set_size[SHORT]);
     while (lane_driven < start + 200)
       @(negedge clk_lane);
     @(posedge clk_lane);
     #0.2;
+    if (entries.size() != 1 || entries[0].payload_done)
+      fail("bench: the first codeword is not in decode or drain at the lane reset");
     assert_lane_reset();
     repeat (6) @(posedge clk_lane);
     #(lane_ns * 0.6);
     release_lane_reset();
     #0.001;
-    start_codeword_now(SHORT, 2);
-    queue_codeword(SHORT, 3);
-    queue_codeword(SHORT, 0);
+    start_codeword_now(SHORT, (slow + 2) % set_size[SHORT]);
+    queue_codeword(SHORT, (slow + 3) % set_size[SHORT]);
+    queue_codeword(SHORT, slow);
     wait_lane_empty();
     wait_outputs(4.0 * SLOT_CYCLES * core_ns);
     check_counters();
