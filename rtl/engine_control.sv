@@ -8,6 +8,7 @@ module engine_control #(
   // DECODE HANDSHAKE
   input  logic                          decode_ready,
   output logic                          decode_start,
+  output logic                          starting,       // internal copy of decode_start
   output logic                          decode_done,
 
   // STORE REQUESTS
@@ -68,13 +69,20 @@ module engine_control #(
   logic [4:0] limit;
   logic [71:0] weights;
 
+  // The start pulse is held twice, so that the stores see a flop of their own.
+  logic start_now;
+
+  assign start_now = decode_ready & ~busy & ~starting & ~reset_sweep;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       decode_start <= 1'b0;
+      starting <= 1'b0;
       busy <= 1'b0;
     end else begin
-      decode_start <= decode_ready & ~busy & ~decode_start & ~reset_sweep;
-      if (decode_start) begin
+      decode_start <= start_now;
+      starting <= start_now;
+      if (starting) begin
         busy <= 1'b1;
       end else if (decode_done) begin
         busy <= 1'b0;
@@ -83,7 +91,7 @@ module engine_control #(
   end
 
   always_ff @(posedge clk) begin
-    if (decode_start) begin
+    if (starting) begin
       if (iteration_limit == 5'd0) begin
         limit <= 5'd1;
       end else if (iteration_limit > MAX_LIMIT) begin
@@ -145,7 +153,7 @@ module engine_control #(
       issue_active <= 1'b0;
       y_read <= 1'b0;
       d_read <= 1'b0;
-    end else if (decode_start) begin
+    end else if (starting) begin
       issue_active <= 1'b1;
       y_read <= 1'b1;
       d_read <= 1'b0;
@@ -160,7 +168,7 @@ module engine_control #(
   end
 
   always_ff @(posedge clk) begin
-    if (decode_start) begin
+    if (starting) begin
       issue_pass <= 5'd0;
       issue_step <= 7'd0;
       issue_phase <= 1'b0;
@@ -316,7 +324,7 @@ module engine_control #(
       decode_done <= 1'b0;
       stats_valid <= 1'b0;
     end else begin
-      if (decode_start) begin
+      if (starting) begin
         stop_pending <= 1'b0;
       end else if (stop_now) begin
         stop_pending <= 1'b1;
@@ -347,7 +355,7 @@ module engine_control #(
         stats_iterations <= test_pass;
         stats_converged <= ~nonzero;
       end
-      if (decode_start) begin
+      if (starting) begin
         stats_cycles <= 12'd1;
       end else if (busy & ~decode_done & (stats_cycles != 12'hfff)) begin
         stats_cycles <= stats_cycles + 12'd1;

@@ -71,6 +71,7 @@ module ldpc_engine #(
   endfunction
 
   // CONTROL
+  logic                           starting;
   logic                           datapath_enable;
   logic                           datapath_clk;
   logic                           ring_sweep;
@@ -93,6 +94,7 @@ module ldpc_engine #(
     .reset            (reset),
     .decode_ready     (decode_ready),
     .decode_start     (decode_start),
+    .starting         (starting),
     .decode_done      (decode_done),
     .y_read           (y_read),
     .y_row            (y_row),
@@ -288,7 +290,7 @@ module ldpc_engine #(
     .clk               (clk),
     .datapath_clk      (datapath_clk),
     .reset             (reset),
-    .decode_start      (decode_start),
+    .decode_start      (starting),
     .flips             (flips),
     .gains             (gains),
     .count_valid       (count_valid),
