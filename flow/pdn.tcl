@@ -47,7 +47,6 @@ foreach {layer_name names} {M2 {VIA23 VIA34 VIA45} M4 {VIA45} M8 {VIA56 VIA67 VI
 }
 set m5 [$tech findLayer M5]
 set m5_half_width [expr {[$m5 getWidth] / 2}]
-set m5_enclosure [expr {round(0.027 * $dbu)}]
 
 # Shapes of the grid by net and layer: {xMin yMin xMax yMax}
 foreach net_name {VDD VSS} {
@@ -99,14 +98,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# An M8 pad of the other net's strap at this height would short the stack.
-proc clear_of_other_straps {net_name y} {
+# A stack's top, at height y, must keep clear of the other net's M8 straps, and either lie well
+# inside one of its own (where it ends on M8) or keep clear of it too, since its M8 pad and cut
+# would otherwise crowd the strap's edge and its M8 to M9 cuts.
+proc clear_of_straps {net_name y} {
   upvar shapes shapes dbu dbu
   set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
-  set keep [expr {round(0.08 * $dbu)}]
+  set keep [expr {round(0.15 * $dbu)}]
+  set inside [expr {round(0.05 * $dbu)}]
   foreach strap $shapes($other,M8) {
     lassign $strap x1 y1 x2 y2
     if {$y > $y1 - $keep && $y < $y2 + $keep} {
+      return 0
+    }
+  }
+  foreach strap $shapes($net_name,M8) {
+    lassign $strap x1 y1 x2 y2
+    if {$y > $y1 - $keep && $y < $y2 + $keep && !($y > $y1 + $inside && $y < $y2 - $inside)} {
       return 0
     }
   }
@@ -122,7 +130,7 @@ proc free_row {net_name y low high} {
     foreach candidate [list [expr {$index + $step}] [expr {$index - $step}]] {
       set row [expr {$origin + $candidate * $pitch}]
       if {$candidate % $every != 0 && $row > $low + 100 && $row < $high - 100
-          && [uplevel 1 [list clear_of_other_straps $net_name $row]]} {
+          && [uplevel 1 [list clear_of_straps $net_name $row]]} {
         return $row
       }
     }
@@ -130,18 +138,71 @@ proc free_row {net_name y low high} {
   error "no free M6 track near $y for $net_name"
 }
 
-# One stack at column x, from a rail or pin at y on layer bottom, over M5 to the free row, up to layer top
-proc add_stack {swire x y row bottom top} {
-  upvar stack_vias stack_vias m5 m5 m5_half_width half m5_enclosure enclosure stack_count count
+# Patches that give each pad of a stack its layer's least area, as half sizes in um along x and y
+foreach {layer_name half_x half_y} {M3 0.009 0.022 M4 0.048 0.012 M6 0.040 0.016 M7 0.016 0.040 M8 0.100 0.020} {
+  set patches($layer_name) [list [$tech findLayer $layer_name] [expr {round($half_x * $dbu)}] [expr {round($half_y * $dbu)}]]
+}
+proc add_patch {swire layer_name x y} {
+  upvar patches patches
+  lassign $patches($layer_name) layer half_x half_y
+  odb::dbSBox_create $swire $layer [expr {$x - $half_x}] [expr {$y - $half_y}] [expr {$x + $half_x}] [expr {$y + $half_y}] STRIPE
+}
+
+# Where a stack of the net already rises in this column within a few tracks, a new one joins it,
+# since two cuts one track apart break the cut spacing.
+proc settle_row {net_name x row} {
+  upvar risen risen row_pitch pitch
+  if {[dict exists $risen $net_name,$x]} {
+    foreach used [dict get $risen $net_name,$x] {
+      if {abs($used - $row) <= 3 * $pitch} {
+        return $used
+      }
+    }
+  }
+  return $row
+}
+
+proc inside_own_strap {net_name y} {
+  upvar shapes shapes dbu dbu
+  set keep [expr {round(0.05 * $dbu)}]
+  foreach strap $shapes($net_name,M8) {
+    lassign $strap x1 y1 x2 y2
+    if {$y > $y1 + $keep && $y < $y2 - $keep} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# One stack at column x, from a rail or pin at y on layer bottom, over M5 to the free row, and up
+# to M8 where that row lies in an M8 strap of the net, else to M9.
+proc add_stack {swire net_name x y row bottom} {
+  upvar stack_vias stack_vias m5 m5 m5_half_width half stack_count count risen risen
+  set row [uplevel 1 [list settle_row $net_name $x $row]]
   foreach via $stack_vias($bottom) {
     odb::dbSBox_create $swire $via $x $y STRIPE
   }
-  odb::dbSBox_create $swire $m5 [expr {$x - $half}] [expr {min($y, $row) - $enclosure}] \
-    [expr {$x + $half}] [expr {max($y, $row) + $enclosure}] STRIPE
-  foreach via $stack_vias($top) {
+  if {$bottom eq "M2"} {
+    uplevel 1 [list add_patch $swire M3 $x $y]
+    uplevel 1 [list add_patch $swire M4 $x $y]
+  }
+  set reach [expr {round(0.045 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  odb::dbSBox_create $swire $m5 [expr {$x - $half}] [expr {min($y, $row) - $reach}] \
+    [expr {$x + $half}] [expr {max($y, $row) + $reach}] STRIPE
+  incr count
+  if {[dict exists $risen $net_name,$x] && $row in [dict get $risen $net_name,$x]} {
+    return
+  }
+  dict lappend risen $net_name,$x $row
+  foreach via $stack_vias(M8) {
     odb::dbSBox_create $swire $via $x $row STRIPE
   }
-  incr count
+  uplevel 1 [list add_patch $swire M6 $x $row]
+  uplevel 1 [list add_patch $swire M7 $x $row]
+  if {![uplevel 1 [list inside_own_strap $net_name $row]]} {
+    uplevel 1 [list add_patch $swire M8 $x $row]
+    odb::dbSBox_create $swire [lindex $stack_vias(M9) end] $x $row STRIPE
+  }
 }
 
 proc columns_within {x1 x2} {
@@ -156,6 +217,7 @@ proc columns_within {x1 x2} {
 }
 
 set stack_count 0
+set risen {}
 foreach net_name {VDD VSS} {
   set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
 
@@ -170,7 +232,7 @@ foreach net_name {VDD VSS} {
         set row [free_row $net_name $y $strap_y1 $strap_y2]
         foreach column $columns {
           if {$column - 100 > $x1 && $column + 100 < $x2} {
-            add_stack $swire $column $y $row $bottom M9
+            add_stack $swire $net_name $column $y $row $bottom
           }
         }
       }
@@ -186,9 +248,23 @@ foreach net_name {VDD VSS} {
       set y [expr {($y1 + $y2) / 2}]
       if {$y < $strap_y1 || $y > $strap_y2} continue
       set row [free_row $net_name $y $strap_y1 $strap_y2]
-      set columns [columns_within $x1 $x2]
-      for {set index 0} {$index < [llength $columns]} {incr index $memory_stack_step} {
-        add_stack $swire [lindex $columns $index] $y $row M4 M8
+      # The two nets take alternate columns, and none under an M9 strap, whose own stacks use
+      # those columns, so that the steps of the two nets on M5 never meet.
+      set columns {}
+      foreach column [columns_within $x1 $x2] {
+        set free 1
+        foreach net_strap [concat $shapes(VDD,M9) $shapes(VSS,M9)] {
+          if {$column > [lindex $net_strap 0] - 300 && $column < [lindex $net_strap 2] + 300} {
+            set free 0
+          }
+        }
+        if {$free} {
+          lappend columns $column
+        }
+      }
+      set first [expr {$net_name eq "VDD" ? 0 : $memory_stack_step}]
+      for {set index $first} {$index < [llength $columns]} {incr index [expr {2 * $memory_stack_step}]} {
+        add_stack $swire $net_name [lindex $columns $index] $y $row M4
       }
     }
   }
