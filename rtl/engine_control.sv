@@ -168,7 +168,7 @@ module engine_control #(
   end
 
   always_ff @(posedge clk) begin
-    if (starting) begin
+    if (reset | starting) begin
       issue_pass <= 5'd0;
       issue_step <= 7'd0;
       issue_phase <= 1'b0;
@@ -265,10 +265,11 @@ module engine_control #(
   always_ff @(posedge clk) begin
     if (reset) begin
       d_write <= 1'b0;
+      d_write_row <= 7'd0;
     end else begin
       d_write <= vote_valid & (vote_pass != 5'd0) & (vote_phase == LAST_PHASE);
+      d_write_row <= vote_step;
     end
-    d_write_row <= vote_step;
   end
 
   // UPDATE STAGE
