@@ -1834,6 +1834,43 @@ module baskunchak_fec_tb;
     check_histogram(0);
   endtask
 
+  // Codewords that outlast their lane slot, sent at four core cycles a word, run out of stores
+  task automatic test_drops();
+    int slow [2];
+    logic [31:0] dropped;
+    flexible = 1'b1;
+    ready_percent = 90;
+    slow[0] = find_codeword(WORKLOAD, 1'b0, int'(control_reset));
+    slow[1] = -1;
+    for (int i = 0; i < set_size[WORKLOAD]; i++) begin
+      if (i != slow[0] && workload_record[i][CONVERGED_BIT] &&
+          (slow[1] < 0 || workload_record[i][ITERATIONS_LSB +: 5] > workload_record[slow[1]][ITERATIONS_LSB +: 5]))
+        slow[1] = i;
+    end
+    if (slow[0] < 0 || slow[1] < 0) begin
+      fail("the workload set lacks the slow codewords of the drop run");
+      return;
+    end
+    for (int i = 0; i < 16; i++)
+      queue_codeword(WORKLOAD, slow[i % 2]);
+    wait_lane_empty();
+    wait_core_cycles(3 * SLOT_CYCLES);
+    read_register(ADDR_DROPPED_CODEWORDS, 1'b0, 32'd0, dropped);
+    if (dropped == 0)
+      fail("no codeword dropped although the engine fell behind the lane");
+    check_counters();
+    foreach (entries[i]) begin
+      if (entries[i].state == PRESENT && !entries[i].record_done)
+        fail($sformatf("%s decoded but its record is missing", describe(i)));
+    end
+    foreach (histogram[i]) histogram[i] = 0;
+    foreach (entries[i]) begin
+      if (entries[i].state == PRESENT)
+        histogram[histogram_bin(model_record(entries[i].set, entries[i].index))]++;
+    end
+    check_histogram(0);
+  endtask
+
   // RUN
   initial begin
     if ($value$plusargs("test=%s", test_name)) begin
@@ -1843,7 +1880,7 @@ module baskunchak_fec_tb;
     if ($value$plusargs("cases=%s", case_root)) begin
     end
     // The record FIFO run sends codewords faster than nominal, still four core cycles a word
-    if (test_name == "record_full")
+    if (test_name == "record_full" || test_name == "drops")
       lane_ns = 4.8;
     if ($value$plusargs("lane_ns=%f", lane_ns)) begin
     end
@@ -1861,6 +1898,7 @@ module baskunchak_fec_tb;
     case (test_name)
       "workload":    watchdog_ns = 80000.0;
       "record_full": watchdog_ns = 800000.0;
+      "drops":       watchdog_ns = 90000.0;
       default:       watchdog_ns = 60000.0;
     endcase
     foreach (histogram[i]) histogram[i] = 0;
@@ -1885,6 +1923,7 @@ module baskunchak_fec_tb;
         "ring_reset":  test_ring_reset();
         "ring":        test_ring();
         "record_full": test_record_full();
+        "drops":       test_drops();
         default:       fail($sformatf("unknown test %s", test_name));
       endcase
       wait_ring_idle();
