@@ -6,6 +6,38 @@ read_db $out_dir/$stage.odb
 set tech [[ord::get_db] getTech]
 set block [ord::get_db_block]
 
+# Shapes of a net's routed wire as {layer isVia xMin yMin xMax yMax}; a via gives its pad on
+# each of its metal layers.
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      foreach pad [$via getBoxes] {
+        set layer [$pad getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        lappend shapes [list [$layer getName] 1 [expr {$x + [$pad xMin]}] [expr {$y + [$pad yMin]}] \
+                                                [expr {$x + [$pad xMax]}] [expr {$y + [$pad yMax]}]]
+      }
+    } else {
+      lappend shapes [list [[$shape getTechLayer] getName] 0 [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+
 # RESERVED TRACKS
 # Wires, vias and pins of every net, supplies included, on M6 and M7 that lie on a reserved track
 # or closer to it than the layer's spacing
@@ -41,11 +73,10 @@ foreach layer_name $reserved_layers {
       }
       continue
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-      if {[$shape getTechLayer] eq $layer} {
-        lappend boxes [list [$net getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    foreach shape [wire_shapes $net] {
+      lassign $shape shape_layer via x1 y1 x2 y2
+      if {$shape_layer eq $layer_name} {
+        lappend boxes [list [$net getName] $x1 $y1 $x2 $y2]
       }
     }
   }
@@ -100,25 +131,28 @@ foreach net [$block getNets] {
     }
   }
   if {$leaf} continue
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
   incr trunk_nets
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    set layer_name [[$shape getTechLayer] getName]
-    if {$layer_name in $clock_trunk_layers} continue
+  foreach shape [wire_shapes $net] {
+    lassign $shape layer_name via x1 y1 x2 y2
+    if {$via || $layer_name in $clock_trunk_layers} continue
     set near 0
     foreach pin $pins {
       lassign $pin px py
-      if {[$shape xMin] > $px - $pin_reach && [$shape xMax] < $px + $pin_reach
-          && [$shape yMin] > $py - $pin_reach && [$shape yMax] < $py + $pin_reach} {
+      if {$x1 > $px - $pin_reach && $x2 < $px + $pin_reach && $y1 > $py - $pin_reach && $y2 < $py + $pin_reach} {
         set near 1
         break
       }
     }
     if {!$near} {
       if {$trunk_total < 100} {
-        puts $report "[$net getName] $layer_name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        puts $report "[$net getName] $layer_name $x1 $y1 $x2 $y2"
       }
       incr trunk_total
     }

@@ -1,0 +1,276 @@
+Floorplan, power grid, clocking and scan
+========================================
+
+The block is laid out flat, with its ten memories placed by script around a central band
+of logic. The two banks of frame stores hold the north and south edges, the record FIFO
+and the histogram hold the north-east corner, and the data flows west to east between the
+banks, from the lane pins to the payload and record pins. Every step below is a Tcl script
+of the flow that finds its objects by query (memories by master and instance name, ports
+by interface), so that the same scripts serve any synthesis of the RTL.
+
+Outline
+-------
+
+The outline is 1.4 times as wide as it is high, and sized so that standard cells, taps and
+memories fill 48% of the core once the block is routed. We size it from the synthesized
+netlist, before scan and layout add cells:
+
+``core area = ((A_syn + A_scan) (1 + g) + A_tap + A_mem) / 0.48``
+
+- ``A_syn`` is the standard-cell area of the synthesized netlist.
+- ``A_scan`` is the growth of the scan swap, counted flop by flop as the area of the scan
+  twin less that of the plain flop (0.0729 um2 for each DFFHQNx1 that becomes SDFHx1).
+- ``g`` is the growth from the clock trees, timing repair and hold buffers. Similar ASAP7
+  blocks grew 8 to 24% from the scan netlist to routing, the more the further timing was
+  missed. Since the synthesized netlist meets the clock with margin, we take 10%.
+- ``A_tap`` is the tap area, estimated from the rows and the tap distance of 25 um.
+- ``A_mem`` is the area of the ten memories.
+
+The first synthesis of the full design (``COLS_PER_CYCLE`` = 2, ``CHIEN_WIDTH`` = 64) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - value
+   * - ``A_syn``, 59,797 standard cells
+     - 8,244.0 um2
+   * - ``A_scan``, 8,625 flops
+     - 628.8 um2
+   * - ``g``
+     - 10%
+   * - ``A_tap``
+     - 266.9 um2
+   * - ``A_mem``, 8 x 33.25 x 46.8 + 16.72 x 84.0 + 8.36 x 42.0
+     - 14,204.4 um2
+   * - core area
+     - 50,101 um2
+   * - core, rounded up to whole sites and rows
+     - 264.708 x 189.270 um
+   * - die, with about 2 um on each side for the pins
+     - 268.704 x 193.050 um
+
+The measured utilization was 46.9% after global placement and 47.3% after the clock tree
+and hold repair, against the 48% aimed at for the routed block. The outline is frozen with
+the RTL, and the utilization script holds the routed block to 48% within one point.
+
+Memories
+--------
+
+The frame stores FS0 and FS1 form the north bank and FS2 and FS3 the south bank, each bank
+flush with the west edge and with its own edge of the core, so that no narrow row is left
+beside a memory, where a row would get no tap. A store's two macros face each other: the
+macro pins are all on the left edge on M4, so the west macro of a store is mirrored about
+the y axis and its pins face east into a channel of 25 um, where the east macro's pins face
+west. The two stores of a bank stand back to back, so that a bank is 183 um wide. The south
+bank is also mirrored top to bottom, which brings the read data pins, at the low end of the
+macro, to the channel's mouth in both banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - place
+     - orientation
+   * - FS0, FS1 (``g_macro[0]`` to ``g_macro[3]``)
+     - north bank, west to east: even half, channel, odd half, then the next store
+     - MY, R0
+   * - FS2, FS3 (``g_macro[4]`` to ``g_macro[7]``)
+     - south bank, in the same order
+     - R180, MX
+   * - record FIFO (``fakeram_256x128``)
+     - north-east corner, flush with the north and east edges
+     - R0, pins west
+   * - histogram (``fakeram7_256x32``)
+     - right below the record FIFO, flush with the east edge
+     - R0, pins west
+
+The placement tool puts a macro's pins on the M4 tracks, which can move it up to one track
+pitch. A macro that this pushes past the core edge is moved back by one pitch, so that the
+banks sit within 48 nm of their edges.
+
+Rows are cut 2 um around every memory (the halo). The channels need no placement blockage:
+global placement leaves them nearly empty, and the store multiplexers and the memories'
+hold cells sit at the mouths.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - layer
+     - stretch of the edge
+   * - lane input, ``clk_lane``, ``rst_lane_n``
+     - west
+     - M4
+     - between the banks, 4 um clear of each
+   * - payload, records
+     - east
+     - M4
+     - below the histogram
+   * - register ring, ``clk_ring``, ``rst_ring_n``
+     - north
+     - M5
+     - between the north bank and the record FIFO
+   * - ``rst_core_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - east of the south bank
+   * - ``clk_core``
+     - south
+     - M5
+     - the middle of the edge
+
+Pins use M4 and M5 only, so none lands on a reserved M6 or M7 track.
+
+Manufacturability rules
+-----------------------
+
+One script of the flow derives the three rules from the installed technology and cell
+libraries when the block is built, and writes what it derives into the build folder:
+
+- Reserved tracks. The script reads the block's track grids of M6 (horizontal, 64 nm pitch)
+  and M7 (vertical, 64 nm pitch) and takes every fourth track, counted from the first. An
+  obstruction of the layer's wire width (32 nm) covers each such track across the whole
+  die: 754 of 3,016 M6 tracks and 1,050 of 4,199 M7 tracks in the outline above. The router
+  treats an obstruction like metal, so no signal wire, pin or supply shape comes closer than
+  the layer's spacing.
+- Clock trunks. The global router keeps the clock nets from the root to the last buffer
+  before the registers to M5 and M6; the nets at the registers take the signal layers.
+- Padding. Every cell with five or more signal pins in its LEF, and every sequential cell
+  in its Liberty (flops, latches and clock gates), gets one site of padding on each side in
+  detailed placement: 345 of the library's cells.
+
+On the routed block the script's three reports count signal and supply shapes on or beside
+a reserved track, trunk wire off M5 and M6 more than 1 um from a pin, and padded cells with
+a neighbour closer than one site. Each must read zero.
+
+Power grid
+----------
+
+- Rails on M1 and M2 along the rows, 18 nm wide.
+- Straps of 1.6 um on M8 (horizontal) and M9 (vertical), VDD and VSS alternating every
+  10 um, so each net repeats every 20 um. They run to the die edge, and the M9 straps are the
+  block's supply pins. M8 and M9 join with cuts at a 114 nm pitch.
+- Stacked vias from each M9 strap down to every rail and memory supply pin that it crosses.
+  The rows' pitch of 270 nm does not follow the reserved M6 tracks, so a stack rises from its
+  rail (or the memory's M4 pin) to M5, steps along M5 to the nearest free M6 track, and goes
+  on up there. Its column is the free M7 track midway between two reserved ones. Under an
+  M8 strap of the other net the step is longer, up to about 1 um, and under one of its own
+  net the stack ends on that strap. Every pad of a stack is patched to its layer's least
+  area.
+- The memories also join the M8 straps that cross them, every 2 um or so, with the two nets
+  in alternate columns, because the histogram (8.4 um wide) can fall between two M9 straps
+  of one net.
+
+The grid has about 45,000 stacks. The flow checks that all shapes of both nets are joined
+at the floorplan, and again with every cell after placement. The static drop is judged by
+sign-off with the memories at 3 mW (frame stores) and 1 mW (FIFO and histogram), fed at the
+chip's bumps over the block.
+
+Clocking
+--------
+
+Each clock has its own tree of LVT buffers (BUFx4, BUFx8 and BUFx12f, BUFx24 at the root),
+sized with M5's wire resistance, since the trunks are routed on M5 and M6. The tree builder
+is held to 60 ps of skew, which leaves 20 ps of the 80 ps allowed in each domain for routing.
+The core clock enters at the middle of the south edge.
+
+The memories are clocked from the register tree. Their clock pins are taken off before the
+tree is built and then joined to the nearest leaf buffer grown from their own clock net (the
+core clock port, or the analyzer's clock gate for the histogram), so that they are clocked
+with the flops around them rather than by a tree of their own. After the tree the SDC is
+read again, so that the port budgets count from the mean arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - sinks
+     - latency
+     - skew of the tree
+   * - ``clk_core``
+     - 7,322
+     - 255 to 267 ps
+     - 12.8 ps
+   * - ``clk_lane``
+     - 1,121
+     - 136 to 138 ps
+     - 1.7 ps
+   * - ``clk_ring``
+     - 182
+     - 80 to 81 ps
+     - 0.6 ps
+
+The memories need 50 ps of hold at every corner on each input. Hold is repaired at the slow
+and the fast corner with 5 ps in hand, and the delay cells (HB1 to HB4), which are barred
+everywhere else with the other sub-unit cells, are allowed there. They cover the memory
+inputs with 2,129 cells, where plain buffers took 7,673.
+
+Scan
+----
+
+All 8,625 flops become scan flops (SDFH, which has only QN, so a chain inverts at every
+stage) after the floorplan, with their scan enable on ``scan_en``. After the first global
+placement the flow stitches 16 chains by location, each within one clock domain. A
+domain's flops are cut into as many vertical stripes of equal count as it has chains, west
+to east, and each stripe is walked in bands of 5 um from south to north, alternating
+direction. A chain never ends on the first stage of a synchronizer, and its last flop
+drives ``scan_out`` through a buffer, in place of the tie that the RTL puts there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - flops
+     - chains
+     - scan ports
+     - length
+   * - ``clk_core``
+     - 7,322
+     - 13
+     - 0 to 12
+     - 563 or 564
+   * - ``clk_lane`` (port capture and FIFO storage)
+     - 1,121
+     - 2
+     - 13, 14
+     - 560 or 561
+   * - ``clk_ring`` (ring node)
+     - 182
+     - 1
+     - 15
+     - 182
+
+Timing repair buffers ``scan_en`` into a tree. In the layout flow ``scan_en`` is left free,
+so that shift paths get hold repair together with the functional ones; the sign-off modes
+hold it at 0 (functional) or 1 (shift, every clock at 10 ns) by case analysis.
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - value
+   * - setup uncertainty, 3% of the period
+     - 35.3 ps (core), 173.1 ps (lane), 300 ps (ring and every clock in shift mode)
+   * - hold uncertainty
+     - 10 ps
+   * - derates on cells and nets
+     - 0.95 early, 1.05 late; 0.90 and 1.10 on the memories, which have a typical view only
+   * - hold slack kept in repair, at the slow and the fast corner
+     - 5 ps
+   * - skew bound of the tree builder
+     - 60 ps of the 80 ps per domain
+   * - crossings and reset inputs
+     - one functional period of the destination, regardless of clock latency
+   * - utilization of the routed block
+     - 48% within one point
+
+Timing figures from the layout rest on the memories' typical views, derated by 10%, and are
+estimates until the memories have views at the slow and fast corners.
