@@ -26,7 +26,8 @@ module engine_control #(
   // DATAPATH CONTROL
   output logic                          datapath_enable,
   output logic                          ring_sweep,     // rows leaving the residual positions are cleared
-  output logic                          ring_phase,     // column of the step at the vote stage
+  output logic                          move_enable,    // clock enable of the moving ring positions
+  output logic [12-6*COLS_PER_CYCLE:0]  ring_phase,     // column of the step at the vote stage, copies
   output logic [6:0]                    table_step,
   output logic                          table_phase,
   output logic                          use_received,
@@ -106,13 +107,20 @@ module engine_control #(
   // The gated datapath must see reset too, so its clock runs while reset is asserted.
   assign datapath_enable = busy | reset | reset_sweep;
 
+  // With one column per cycle the phase is held in seven copies, for the ring, the multiplexer
+  // of each slot and the operands.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      ring_phase <= 1'b0;
-    end else begin
-      ring_phase <= (busy | reset_sweep) & ~ring_phase & (COLS_PER_CYCLE == 1);
+    for (int i = 0; i <= 12 - 6 * COLS_PER_CYCLE; i++) begin
+      if (reset) begin
+        ring_phase[i] <= 1'b0;
+      end else begin
+        ring_phase[i] <= (busy | reset_sweep) & ~ring_phase[i] & (COLS_PER_CYCLE == 1);
+      end
     end
   end
+
+  // With one column per cycle the ring moves at the end of the second cycle of a step.
+  assign move_enable = reset | ((busy | reset_sweep) & (ring_phase[0] | (COLS_PER_CYCLE == 2)));
 
   // ISSUE STAGE
   // The issue registers are the read requests: a column is read two cycles before its vote.
@@ -312,15 +320,34 @@ module engine_control #(
 
   // RESIDUAL WINDOW
   // Only the last allowed iteration needs a residual count: a decode that stops earlier has a
-  // zero syndrome. The window is the 16 cycles from test_start, in which no flips land.
-  assign residual_start = test_start & (test_pass == limit);
-  assign residual_window = residual_start | (window_left != 4'd0);
+  // zero syndrome. The window is the 16 cycles from test_start, in which no flips land. It is
+  // set from the update stage one cycle ahead, so that its flop drives the count and the sweep.
+  logic last_pass_ends;
+
+  assign last_pass_ends = update_last & (test_pass == limit);
   assign ring_sweep = residual_window | reset_sweep;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stop_pending <= 1'b0;
+      residual_start <= 1'b0;
+      residual_window <= 1'b0;
       window_left <= 4'd0;
+    end else begin
+      residual_start <= last_pass_ends;
+      if (last_pass_ends) begin
+        residual_window <= 1'b1;
+        window_left <= 4'd15;
+      end else if (window_left != 4'd0) begin
+        window_left <= window_left - 4'd1;
+      end else begin
+        residual_window <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stop_pending <= 1'b0;
       finish_left <= 4'd0;
       decode_done <= 1'b0;
       stats_valid <= 1'b0;
@@ -329,11 +356,6 @@ module engine_control #(
         stop_pending <= 1'b0;
       end else if (stop_now) begin
         stop_pending <= 1'b1;
-      end
-      if (residual_start) begin
-        window_left <= 4'd15;
-      end else if (window_left != 4'd0) begin
-        window_left <= window_left - 4'd1;
       end
       if (final_pass) begin
         finish_left <= 4'd15;

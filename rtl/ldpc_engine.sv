@@ -70,12 +70,23 @@ module ldpc_engine #(
     return -1;
   endfunction
 
+  // Ring positions that take flips while the ring holds (odd columns, one column per cycle).
+  function automatic logic [15:0] held_positions();
+    logic [15:0] held;
+    held = '0;
+    for (int p = 0; p < 16; p++) begin
+      held[p] = (COLS_PER_CYCLE == 1) && (odd_writer(p) >= 0);
+    end
+    return held;
+  endfunction
+
   // CONTROL
   logic                           starting;
   logic                           datapath_enable;
   logic                           datapath_clk;
   logic                           ring_sweep;
-  logic                           ring_phase;
+  logic                           move_enable;
+  logic [12-6*COLS_PER_CYCLE:0]   ring_phase;   // ring; slots 0 to 4 and operands with one column
   logic [6:0]                     table_step;
   logic                           table_phase;
   logic                           use_received;
@@ -106,6 +117,7 @@ module ldpc_engine #(
     .weight_table     (weight_table),
     .datapath_enable  (datapath_enable),
     .ring_sweep       (ring_sweep),
+    .move_enable      (move_enable),
     .ring_phase       (ring_phase),
     .table_step       (table_step),
     .table_phase      (table_phase),
@@ -123,12 +135,21 @@ module ldpc_engine #(
     .stats_cycles     (stats_cycles)
   );
 
-  // DATAPATH CLOCK
+  // DATAPATH CLOCKS
+  logic move_clk;
+
   clock_gate u_datapath_gate (
     .clk         (clk),
     .enable      (datapath_enable),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
+  );
+
+  clock_gate u_move_gate (
+    .clk         (clk),
+    .enable      (move_enable),
+    .test_enable (scan_en),
+    .gated_clk   (move_clk)
   );
 
   // SHIFTS
@@ -152,16 +173,15 @@ module ldpc_engine #(
   logic [15:0][127:0] rows;
   logic [15:0][127:0] update;
   logic [127:0]       residual_row;
-  logic               ring_move;
-
-  assign ring_move = (COLS_PER_CYCLE == 2) | ring_phase;
 
   syndrome_ring #(
-    .COLS_PER_CYCLE (COLS_PER_CYCLE)
+    .COLS_PER_CYCLE (COLS_PER_CYCLE),
+    .HELD           (held_positions())
   ) u_ring (
     .clk          (datapath_clk),
+    .move_clk     (move_clk),
     .sweep        (ring_sweep),
-    .move         (ring_move),
+    .phase        (ring_phase[0]),
     .update       (update),
     .rows         (rows),
     .residual_row (residual_row),
@@ -177,7 +197,7 @@ module ldpc_engine #(
       localparam int POSITION = (k < 5) ? even_offset(k) : odd_offset(k - 5);
       assign slot_row[k] = rows[POSITION];
     end else begin : g_alternate
-      assign slot_row[k] = ring_phase ? rows[odd_offset(k)] : rows[even_offset(k)];
+      assign slot_row[k] = ring_phase[1 + k] ? rows[odd_offset(k)] : rows[even_offset(k)];
     end
 
     circulant_rotator u_read_rotator (
@@ -207,8 +227,8 @@ module ldpc_engine #(
       end
     end
 
-    assign received[0] = ring_phase ? y_data[255:128] : y_data[127:0];
-    assign held = ring_phase ? decision_hold[255:128] : decision_hold[127:0];
+    assign received[0] = ring_phase[6] ? y_data[255:128] : y_data[127:0];
+    assign held = ring_phase[6] ? decision_hold[255:128] : decision_hold[127:0];
     assign decision[0] = (held & {128{use_decisions}}) | (received[0] & {128{use_received}});
   end
 
@@ -255,11 +275,12 @@ module ldpc_engine #(
         assign update[p] = '0;
       end
     end else begin : g_columns
-      // An even column's flips land as the ring moves, an odd column's while it holds.
+      // An even column's flips land as the ring moves, on a position clocked only then; an odd
+      // column's land while the ring holds, on a position with a hold multiplexer.
       if (EVEN_SLOT >= 0) begin : g_even
-        assign update[p] = rotated_flips[EVEN_SLOT] & {128{ring_phase}};
+        assign update[p] = rotated_flips[EVEN_SLOT];
       end else if (ODD_SLOT >= 0) begin : g_odd
-        assign update[p] = rotated_flips[ODD_SLOT] & {128{~ring_phase}};
+        assign update[p] = rotated_flips[ODD_SLOT];
       end else begin : g_none
         assign update[p] = '0;
       end
@@ -272,13 +293,12 @@ module ldpc_engine #(
       d_write_data <= next_decision;
     end
   end else begin : g_write_columns
-    logic [127:0] first_half;
-
+    // Each half is loaded after its column's vote, and the row is written once both are in.
     always_ff @(posedge datapath_clk) begin
-      if (~ring_phase) begin
-        first_half <= next_decision[0];
+      if (~ring_phase[6]) begin
+        d_write_data[127:0] <= next_decision[0];
       end else begin
-        d_write_data <= {next_decision[0], first_half};
+        d_write_data[255:128] <= next_decision[0];
       end
     end
   end
