@@ -4,8 +4,8 @@ LDPC engine microarchitecture
 The LDPC engine (``ldpc_engine``) runs one decode at a time on the schedule of the
 specification. It reads the received store and the working store two cycles ahead of need,
 votes on ``128 * COLS_PER_CYCLE`` bits a cycle and writes the new decisions back at a fixed odd
-distance from its reads. The syndrome ring, the slots and the flip registers run on a gated
-clock that is open during a decode, during reset and for the ring sweep after reset.
+distance from its reads. The syndrome ring, the slots and the flip registers run on gated
+clocks that are open during a decode, during reset and for the ring sweep after reset.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +19,7 @@ clock that is open during a decode, during reset and for the ring sweep after re
    * - ``shift_table``
      - constant shift table of the slots, read and write shift registers
    * - ``syndrome_ring``
-     - 16 positions of 128 checks, sweep clear, zero test, residual row
+     - 16 positions of 128 checks, hold multiplexers, sweep clear, zero test, residual row
    * - ``circulant_rotator``
      - barrel rotation of a 128-bit column by a registered shift
    * - ``flip_vote``
@@ -71,6 +71,12 @@ flips go into ``a[k] - 1`` as the ring moves and the odd column's into ``b[k] - 
 holds. The ten target positions are all different, so every ring position has at most one
 XOR input.
 
+With one column per cycle only the five positions ``b[k] - 1`` change while the ring holds.
+They have a hold multiplexer and run on the datapath clock. The other eleven positions only
+move, so they run on a second gate that is open in the second cycle of each step and need no
+multiplexer. The phase of the step is held in seven copies (the ring, each slot's position
+multiplexer and the operands), because each copy drives at least 128 selects.
+
 The read rotator gives bit ``i`` the check ``(i + s) mod 128`` of its block row. The write
 rotator rotates by ``(128 - s) mod 128`` in the same direction, which puts flip ``i`` on check
 ``(i + s) mod 128``. The shift table holds ``s``; the write shift register holds its negation.
@@ -112,10 +118,10 @@ decisions straight from the vote.
 
 With one column per cycle the received store is read in both cycles of a step, so ``y_data``
 serves each column in its own vote cycle. The working store is read once per step, in the
-second cycle of the step before it, and the row is held in a 256-bit register. The new
-decisions of the even column wait in a 128-bit register, and the row is written back two
-cycles after the odd column's vote. Working-store reads then fall in even cycles from the
-start and writes in odd cycles, so they never meet.
+second cycle of the step before it, and the row is held in a 256-bit register. Each half of
+the write data register is loaded after its column's vote, and the row is written back one
+cycle after the odd column's vote. Working-store reads then fall in even cycles from the start
+and writes in odd cycles, so they never meet.
 
 Decode sequence
 ~~~~~~~~~~~~~~~
@@ -212,7 +218,9 @@ Clock gating and reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The gate of the datapath is enabled while the engine is busy, while reset is asserted and
-during the sweep after reset (review item R6). The control registers and the figures run on
+during the sweep after reset (review item R6). The gate of the moving ring positions has the
+same enable, narrowed to the second cycle of each step with one column per cycle, and it is
+also enabled while reset is asserted. The control registers and the figures run on
 the free clock. The flip registers follow the vote rules, which are cleared in reset, so the
 flips are zero two cycles into a reset and stay zero whenever the gate closes. A reset in the
 middle of a decode ends it without ``decode_done``; the next decode starts after the sweep.
@@ -230,18 +238,18 @@ Synthesis of the engine alone for the slow corner (LVT first, before repair) giv
      - registers
      - area (um2)
    * - 2
-     - 32,823
-     - 3,421
-     - 4,293
+     - 32,830
+     - 3,423
+     - 4,289
    * - 1
-     - 26,320
-     - 3,391
-     - 3,435
+     - 23,886
+     - 3,271
+     - 3,162
 
 With two columns per cycle the 20 rotators take about half of the cells and the ring flops
-most of the registers. With one column per cycle the rotators halve, but the ring needs a
-hold multiplexer on every flop and the operands need holding registers, so the saving is
-about a fifth. The synthesis estimate of the layout meets the 1,176 ps clock with 4 ps to
-spare at two columns and 2 ps at one. The latest paths start at the shift registers, whose
-selects fan out to 128 rotator bits each, and end at the write-back data, one XOR beyond the
-flip flops.
+most of the registers. With one column per cycle the rotators halve, while the shift table
+doubles in entries and the operands need a holding register. The synthesis estimate of the
+layout meets the 1,176 ps clock with 6 ps to spare at two columns and 3 ps at one. The
+latest paths start at the shift registers (two columns) or at a slot's phase copy (one
+column), whose selects fan out to 128 rotator or multiplexer bits each, and end at the
+write-back data, one XOR beyond the flip flops.
