@@ -18,7 +18,7 @@ include tools/flow.mk
 S = flow/settings
 SDC = $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan rules pdn scan global_place place cts route rule-reports picture ci-flow check-floorplan check-utilization equivalence early FORCE
+.PHONY: all synth floorplan rules pdn scan global_place place cts route finish gds rule-reports picture ci-flow check-floorplan check-utilization equivalence early FORCE
 all: place
 
 # STAGES
@@ -50,9 +50,25 @@ $(eval $(call stage,scan,flow/scan_swap.tcl $(S)/common.tcl $(S)/scan.tcl $(BUIL
 $(eval $(call stage,global_place,flow/global_place.tcl $(S)/common.tcl $(S)/scan.tcl $(S)/place.tcl $(SDC) $(BUILD)/scan/scan.odb $(BUILD)/rules/padding.tcl,scan,$(LAYOUT) flow/global_place.tcl))
 $(eval $(call stage,cts,flow/cts.tcl $(S)/common.tcl $(S)/place.tcl $(S)/cts.tcl tools/hooks.tcl $(SDC) $(BUILD)/place/place.odb $(BUILD)/rules/padding.tcl,place,$(LAYOUT) flow/cts.tcl))
 $(eval $(call stage,route,flow/route.tcl $(S)/common.tcl $(S)/place.tcl $(S)/cts.tcl $(SDC) $(BUILD)/cts/cts.odb $(BUILD)/rules/padding.tcl $(BUILD)/rules/clock_layers.tcl,cts,$(LAYOUT) flow/route.tcl))
+$(eval $(call stage,finish,flow/finish.tcl $(S)/common.tcl $(S)/finish.tcl $(BUILD)/route/route.odb,route,$(LAYOUT) flow/finish.tcl))
 $(eval $(call stage,place,flow/place.tcl flow/channel_report.tcl $(S)/common.tcl $(S)/floorplan.tcl $(S)/place.tcl $(SDC) $(BUILD)/global_place/global_place.odb $(BUILD)/rules/padding.tcl,global_place,$(LAYOUT) flow/place.tcl))
 
 FORCE:
+
+# GDS
+# The cells' layouts are merged into the routed DEF; the memories are abstracts with no layout.
+# KLayout's technology file takes its LEF paths from the DEF's folder, so it is made there.
+KLAYOUT_TECH = $(BUILD)/final/klayout.lyt
+gds: $(BUILD)/final/$(TOP).gds
+$(BUILD)/final/$(TOP).gds: $(BUILD)/finish/done
+	cp $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(BUILD)/final/klayout_tech.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(KLAYOUT_TECH) --reference-dir $(BUILD)/final \
+	  --lef-files $(BUILD)/final/klayout_tech.lef $(addprefix $(PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram_256x128.lef fakeram7_256x32.lef)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final/$(TOP).def \
+	  -rd in_files="$(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
 
 # PICTURE
 picture: $(BUILD)/place/done

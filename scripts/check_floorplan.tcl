@@ -202,8 +202,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # RESERVED TRACKS AND LAYERS
-# Every fourth M6 and M7 track carries an obstruction; no supply shape lies on one, and no
-# supply strap is on a signal layer other than the rails and the via stacks' M5 steps.
+# Every fourth M6 and M7 track carries an obstruction, and no supply shape lies on one.
 foreach layer_name $reserved_layers {
   set layer [$tech findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
@@ -252,13 +251,15 @@ foreach layer_name $reserved_layers {
     }
   }
 }
+# Between the rails and the M8 straps a supply has only the pads and steps of its stacks.
+set longest [expr {round(1.5 * $dbu)}]
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach shape [$swire getWires] {
       if {[$shape isVia]} continue
       set layer_name [[$shape getTechLayer] getName]
-      if {$layer_name in {M3 M4 M6 M7}} {
-        fail "$net_name has a wire on $layer_name"
+      if {$layer_name in {M3 M4 M5 M6 M7} && max([$shape getDX], [$shape getDY]) > $longest} {
+        fail "$net_name has a strap on $layer_name"
         break
       }
     }

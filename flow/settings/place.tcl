@@ -1,5 +1,5 @@
 set signal_layers M2-M7
 set place_density 0.62
 # Syndrome loop registers, for the loop reports
-set ring_flops {u_engine.u_ring.rows*}
+set ring_flops {u_engine.u_ring.g_position*}
 set flip_flops {u_engine.g_vote*.u_vote.flips*}
