@@ -386,4 +386,12 @@ module engine_control #(
     end
   end
 
+  // PROTOCOL CHECKS
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(d_read && d_write) || (d_row[0] != d_write_row[0]));
+      assert (busy || !(y_read || d_read || d_write));
+    end
+  end
+
 endmodule
