@@ -201,18 +201,23 @@ Figures
    * - ``stats_iterations``, ``stats_converged``
      - set by the zero test of the last iteration
    * - ``stats_flips``
-     - sum of the flip counts of iterations 1 to ``i``, saturating at 2^20 - 1
+     - sum of the flip counts of iterations 1 to ``i``
    * - ``stats_corrections``
      - running sum of gains minus other flips, two cycles behind the flips
    * - ``stats_residual``
      - zero at start, sum of the 16 residual rows at the limit
    * - ``stats_cycles``
-     - one at cycle 1, one more each cycle, held at ``decode_done`` (so it equals the done cycle),
-       saturating at 4,095
+     - one at cycle 1, one more each cycle, held at ``decode_done`` (so it equals the done cycle)
 
 All figures are valid in the cycle of ``stats_valid``, which is the cycle of ``decode_done``, and
 hold until the next ``decode_start``. The popcounts take two cycles and the sums one more, all
-before ``decode_done``.
+before ``decode_done``. The saturation of the specification is never reached, so there is no
+saturation logic: a decode flips at most 18 x 32,640 = 587,520 bits (20 bits hold 1,048,575)
+and lasts at most 2,454 cycles (12 bits hold 4,095). The figures are not reset, because they
+are cleared at ``decode_start`` and read only at ``stats_valid``.
+
+The iteration limit arrives from the register file already taken into 1 to the maximum, and
+the engine samples it as it is (an assertion checks the range at every start).
 
 Clock gating and reset
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -91,15 +91,10 @@ module engine_control #(
     end
   end
 
+  // The register file delivers the limit already taken into 1 to MAX_LIMIT.
   always_ff @(posedge clk) begin
     if (starting) begin
-      if (iteration_limit == 5'd0) begin
-        limit <= 5'd1;
-      end else if (iteration_limit > MAX_LIMIT) begin
-        limit <= MAX_LIMIT;
-      end else begin
-        limit <= iteration_limit;
-      end
+      limit <= iteration_limit;
       weights <= weight_table;
     end
   end
@@ -140,6 +135,8 @@ module engine_control #(
 
   assign step_end = (issue_phase == LAST_PHASE);
   assign pass_end = step_end & (issue_step == 7'd127);
+  // With one column per cycle a stop that comes in the first cycle of a step waits for its
+  // second, so that no row is written back half voted.
   assign issue_ends = (pass_end & (issue_pass == limit)) | (step_end & (stop_now | stop_pending));
   assign next_phase = (COLS_PER_CYCLE == 1) & ~issue_phase;
   assign next_step = step_end ? issue_step + 7'd1 : issue_step;
@@ -153,7 +150,7 @@ module engine_control #(
   end else begin : g_decision_read_columns
     logic [4:0] following_pass;
     assign following_pass = (next_step == 7'd127) ? next_pass + 5'd1 : next_pass;
-    assign decision_read_next = next_phase & (following_pass >= 5'd2) & (following_pass <= limit);
+    assign decision_read_next = next_phase & (following_pass >= 5'd2);
   end
 
   always_ff @(posedge clk) begin
@@ -176,7 +173,7 @@ module engine_control #(
   end
 
   always_ff @(posedge clk) begin
-    if (reset | starting) begin
+    if (starting) begin
       issue_pass <= 5'd0;
       issue_step <= 7'd0;
       issue_phase <= 1'b0;
@@ -273,11 +270,10 @@ module engine_control #(
   always_ff @(posedge clk) begin
     if (reset) begin
       d_write <= 1'b0;
-      d_write_row <= 7'd0;
     end else begin
       d_write <= vote_valid & (vote_pass != 5'd0) & (vote_phase == LAST_PHASE);
-      d_write_row <= vote_step;
     end
+    d_write_row <= vote_step;
   end
 
   // UPDATE STAGE
@@ -354,7 +350,7 @@ module engine_control #(
     end else begin
       if (starting) begin
         stop_pending <= 1'b0;
-      end else if (stop_now) begin
+      end else if (stop_now & (COLS_PER_CYCLE == 1)) begin
         stop_pending <= 1'b1;
       end
       if (final_pass) begin
@@ -368,21 +364,16 @@ module engine_control #(
   end
 
   // FIGURES
+  // A decode lasts at most 2,454 cycles, so the cycle count never saturates.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      stats_iterations <= 5'd0;
-      stats_converged <= 1'b0;
-      stats_cycles <= 12'd0;
-    end else begin
-      if (final_pass) begin
-        stats_iterations <= test_pass;
-        stats_converged <= ~nonzero;
-      end
-      if (starting) begin
-        stats_cycles <= 12'd1;
-      end else if (busy & ~decode_done & (stats_cycles != 12'hfff)) begin
-        stats_cycles <= stats_cycles + 12'd1;
-      end
+    if (final_pass) begin
+      stats_iterations <= test_pass;
+      stats_converged <= ~nonzero;
+    end
+    if (starting) begin
+      stats_cycles <= 12'd1;
+    end else if (busy & ~decode_done) begin
+      stats_cycles <= stats_cycles + 12'd1;
     end
   end
 
@@ -391,6 +382,7 @@ module engine_control #(
     if (!reset) begin
       assert (!(d_read && d_write) || (d_row[0] != d_write_row[0]));
       assert (busy || !(y_read || d_read || d_write));
+      assert (!starting || ((iteration_limit != 5'd0) && (iteration_limit <= MAX_LIMIT)));
     end
   end
 

@@ -64,36 +64,30 @@ module engine_figures #(
     end
   end
 
-  // FLIPS
-  logic [20:0] flips_sum;
-
-  assign flips_sum = {1'b0, stats_flips} + 21'(flip_count);
-
   // CORRECTIONS
   // A flip of a bit with d == y adds one correction and any other flip removes one.
   logic signed [COUNT_BITS+1:0] delta;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    delta <= $signed({1'b0, gain_count, 1'b0}) - $signed({2'b00, flip_count});
+  end
+
+  // SUMS
+  // A decode flips at most 18 x 32,640 = 587,520 bits, so the flip count never reaches the
+  // saturation value of its 20 bits, and the sums need no saturation.
+  always_ff @(posedge clk) begin
+    if (decode_start) begin
       stats_flips <= 20'd0;
       stats_corrections <= 16'd0;
       stats_residual <= 12'd0;
-      delta <= '0;
     end else begin
-      delta <= $signed({1'b0, gain_count, 1'b0}) - $signed({2'b00, flip_count});
-      if (decode_start) begin
-        stats_flips <= 20'd0;
-      end else if (count_delay[1]) begin
-        stats_flips <= flips_sum[20] ? 20'hfffff : flips_sum[19:0];
+      if (count_delay[1]) begin
+        stats_flips <= stats_flips + 20'(flip_count);
       end
-      if (decode_start) begin
-        stats_corrections <= 16'd0;
-      end else if (delta_valid) begin
+      if (delta_valid) begin
         stats_corrections <= stats_corrections + 16'(delta);
       end
-      if (decode_start) begin
-        stats_residual <= 12'd0;
-      end else if (start_delay[1]) begin
+      if (start_delay[1]) begin
         stats_residual <= 12'(flip_count);
       end else if (window_delay[1]) begin
         stats_residual <= stats_residual + 12'(flip_count);
