@@ -1137,17 +1137,13 @@ module baskunchak_fec_tb;
   endtask
 
   // REGISTER MODEL
-  logic [31:0] control_value;
-  logic [31:0] weight_value [3];
   logic [31:0] control_reset;
   logic [31:0] weight_reset [3];
-  bit          two_columns = 1'b1;
 
   task automatic detect_configuration();
     logic [31:0] control;
     read_register(ADDR_CONTROL, 1'b0, 32'd0, control);
     if (control == CONTROL_RESET_TWO) begin
-      two_columns = 1'b1;
       control_reset = CONTROL_RESET_TWO;
       weight_reset[0] = WEIGHT0_RESET_TWO;
       weight_reset[1] = WEIGHT1_RESET_TWO;
@@ -1155,7 +1151,6 @@ module baskunchak_fec_tb;
     end else begin
       if (control != CONTROL_RESET_ONE)
         fail($sformatf("CONTROL reset value %0d is neither 18 nor 8", control));
-      two_columns = 1'b0;
       control_reset = CONTROL_RESET_ONE;
       weight_reset[0] = WEIGHT0_RESET_ONE;
       weight_reset[1] = WEIGHT1_RESET_ONE;
@@ -1169,20 +1164,15 @@ module baskunchak_fec_tb;
                                     workload_settings[2] !== weight_reset[1] ||
                                     workload_settings[3] !== weight_reset[2]))
       fail("the workload set was decoded with settings other than the reset values");
-    control_value = control_reset;
-    weight_value = weight_reset;
   endtask
 
   task automatic check_reset_registers();
-    logic [31:0] status;
     expect_register(ADDR_ID, ID_VALUE);
     expect_register(ADDR_CONTROL, control_reset);
     expect_register(ADDR_WEIGHT0, weight_reset[0]);
     expect_register(ADDR_WEIGHT1, weight_reset[1]);
     expect_register(ADDR_WEIGHT2, weight_reset[2]);
     expect_register(ADDR_HIST_INDEX, 32'd0);
-    control_value = control_reset;
-    weight_value = weight_reset;
   endtask
 
   task automatic write_settings(int set);
@@ -1362,7 +1352,6 @@ module baskunchak_fec_tb;
   endtask
 
   task automatic test_framing();
-    int bin_list;
     ready_percent = 80;
     queue_garbage(7);
     queue_codeword(SHORT, 0);
@@ -1539,7 +1528,6 @@ module baskunchak_fec_tb;
   // rst_ring_n alone: the outstanding request is abandoned, registers keep their values, traffic goes on
   task automatic test_ring_reset();
     int id;
-    int outcome;
     logic [31:0] result;
     ready_percent = 100;
     queue_codeword(SHORT, 0);
@@ -1692,7 +1680,7 @@ module baskunchak_fec_tb;
     end
 
     // SETTINGS TAKE EFFECT AT THE NEXT DECODE
-    // A codeword that needs more iterations than the limit set allows, decoded with the reset settings
+    // A codeword that decodes differently under the limit set's settings, first with the reset settings
     write_settings(SHORT);
     chosen = -1;
     for (int i = 0; i < set_size[SHORT] && i < set_size[LIMIT]; i++) begin
