@@ -93,7 +93,11 @@
       "+test=idle_reset",
       "+test=ring_reset",
       "+test=ring",
-      "+test=record_full"
+      "+test=record_full",
+      "+test=drops",
+      "+test=core_reset +seed=2 +lane_ns=6.1 +ring_ns=12.9",
+      "+test=ring +seed=3 +ring_ns=7.3",
+      "+test=lane_reset +seed=4 +lane_ns=5.2"
     ]
   },
   "spec": "doc/plan.rst",
