@@ -172,8 +172,11 @@ module engine_control #(
     end
   end
 
+  // The counters are reset so that the shift table addresses a known entry from reset on. A
+  // rotator turned by an unknown amount would fill the ring with unknowns in a four-state
+  // simulation, even while it rotates zero flips.
   always_ff @(posedge clk) begin
-    if (starting) begin
+    if (reset | starting) begin
       issue_pass <= 5'd0;
       issue_step <= 7'd0;
       issue_phase <= 1'b0;
