@@ -185,7 +185,7 @@ with ``lane_sof`` and the 509 words after it.
    * - a codeword completes while no frame store was free at its ``lane_sof``
      - dropped and counted; it takes a sequence number
    * - a word in the cycle in which ``rst_lane_n`` or ``rst_core_n`` is asserted or released
-     - discarded with the partial codeword; the next codeword starts at a ``lane_sof`` seen after both resets are released
+     - discarded with the partial codeword; words of the first few lane cycles after ``rst_core_n`` is released may be discarded too (:doc:`plan_datapath` gives the bound); the next codeword starts at a ``lane_sof`` taken after both resets are released
 
 Payload
 -------
@@ -199,7 +199,10 @@ Records
 -------
 
 A record is transferred in a cycle with ``rec_valid`` and ``rec_ready`` both high. ``rec_valid`` stays
-high, with ``rec_data`` unchanged, until the record is taken.
+high, with ``rec_data`` unchanged, until the record is taken. The record FIFO holds 256
+records in its macro, one in the prefetch register and one in the output register, 258 in
+all. The histogram counts every codeword whose record was built, including a record
+dropped at a full FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +270,7 @@ A ring word is ``{type[1:0], hop[5:0], address[7:0], data[31:0]}``, with ``type`
    * - 10
      - response; ``data`` holds the register value after the access
    * - 11
-     - error response; ``data`` is zero
+     - error response; ``hop`` is zero, ``address`` is the request's and ``data`` is zero
 
 The node forwards every word two ``clk_ring`` cycles after it arrives. A request with ``hop``
 not zero is forwarded with ``hop`` less one; responses are forwarded unchanged. A request that
@@ -308,28 +311,28 @@ Registers
    * - 0x01
      - ``CONTROL``
      - RW
-     - 18 (8)
+     - 8 (18)
      - bits 4:0 iteration limit, 0 is taken as 1 and values above the maximum as the maximum; other bits read zero
    * - 0x02
      - ``WEIGHT0``
      - RW
-     - 0x56667788 (0x12345678)
+     - 0x12345678 (0x56667788)
      - channel weights ``w(1)`` in bits 3:0 to ``w(8)`` in bits 31:28
    * - 0x03
      - ``WEIGHT1``
      - RW
-     - 0x22333445 (0)
+     - 0 (0x22333445)
      - ``w(9)`` to ``w(16)``
    * - 0x04
      - ``WEIGHT2``
      - RW
-     - 0x00000011 (0)
+     - 0 (0x00000011)
      - ``w(17)`` in bits 3:0 and ``w(18)`` in bits 7:4; other bits read zero
    * - 0x05
      - ``STATUS``
      - R
      - \-
-     - bit 0 histogram sweep done; bits 16:8 records waiting in the record FIFO
+     - bit 0 histogram sweep done; bits 16:8 records waiting in the record FIFO macro
    * - 0x08
      - ``CODEWORDS``
      - R
@@ -371,7 +374,8 @@ Registers
      - \-
      - reading returns the count of bin ``HIST_INDEX`` and clears it
 
-Reset values in parentheses apply with ``COLS_PER_CYCLE = 1``. Counters are 32 bits and wrap.
+The block is built with ``COLS_PER_CYCLE = 1``; reset values in parentheses apply with
+``COLS_PER_CYCLE = 2``. ``HIST_INDEX`` can be written while the histogram sweep runs. Counters are 32 bits and wrap.
 A write to a read-only register, an access to an unlisted address, and a histogram access
 before the sweep is done get an error response and change nothing. A write response returns
 the value that the register holds after the write.

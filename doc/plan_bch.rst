@@ -1,5 +1,5 @@
 BCH decoder microarchitecture
------------------------------
+=============================
 
 The BCH decoder (``bch_decoder``) takes the oldest done store, reads it twice and streams the
 478 corrected payload words. Pass 1 computes the syndromes of both BCH words, one payload

@@ -1,5 +1,5 @@
 Code construction and reference model
--------------------------------------
+=====================================
 
 The LDPC code table and every expected result in the testbench come from a Python model in
 ``model/``. The model uses only the standard library and numpy.

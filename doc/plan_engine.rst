@@ -1,5 +1,5 @@
 LDPC engine microarchitecture
------------------------------
+=============================
 
 The LDPC engine (``ldpc_engine``) runs one decode at a time on the schedule of the
 specification. It reads the received store and the working store two cycles ahead of need,
