@@ -243,18 +243,18 @@ Synthesis of the engine alone for the slow corner (LVT first, before repair) giv
      - registers
      - area (um2)
    * - 2
-     - 32,830
+     - 32,810
      - 3,423
-     - 4,289
+     - 4,287
    * - 1
-     - 23,886
+     - 23,958
      - 3,271
-     - 3,162
+     - 3,142
 
 With two columns per cycle the 20 rotators take about half of the cells and the ring flops
 most of the registers. With one column per cycle the rotators halve, while the shift table
 doubles in entries and the operands need a holding register. The synthesis estimate of the
-layout meets the 1,176 ps clock with 6 ps to spare at two columns and 3 ps at one. The
+layout meets the 1,176 ps clock with 1 ps to spare at two columns and 7 ps at one. The
 latest paths start at the shift registers (two columns) or at a slot's phase copy (one
 column), whose selects fan out to 128 rotator or multiplexer bits each, and end at the
 write-back data, one XOR beyond the flip flops.
