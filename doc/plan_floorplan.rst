@@ -26,33 +26,85 @@ netlist, before scan and layout add cells:
 - ``A_tap`` is the tap area, estimated from the rows and the tap distance of 25 um.
 - ``A_mem`` is the area of the ten memories.
 
-The first synthesis of the full design (``COLS_PER_CYCLE`` = 2, ``CHIEN_WIDTH`` = 64) gives:
+At the chosen sizing (``COLS_PER_CYCLE`` = 1, ``CHIEN_WIDTH`` = 64) the synthesized
+netlist gives:
 
 .. list-table::
    :header-rows: 1
 
    * - term
      - value
-   * - ``A_syn``, 59,797 standard cells
-     - 8,244.0 um2
-   * - ``A_scan``, 8,625 flops
-     - 628.8 um2
+   * - ``A_syn``, 50,216 standard cells
+     - 6,902.5 um2
+   * - ``A_scan``, 8,431 flops
+     - 614.6 um2
    * - ``g``
      - 10%
    * - ``A_tap``
-     - 266.9 um2
+     - 258.5 um2
    * - ``A_mem``, 8 x 33.25 x 46.8 + 16.72 x 84.0 + 8.36 x 42.0
      - 14,204.4 um2
    * - core area
-     - 50,101 um2
+     - 47,421 um2
    * - core, rounded up to whole sites and rows
-     - 264.708 x 189.270 um
+     - 257.526 x 184.140 um
    * - die, with about 2 um on each side for the pins
-     - 268.704 x 193.050 um
+     - 261.522 x 187.920 um
 
-The measured utilization was 46.9% after global placement and 47.3% after the clock tree
+The measured utilization was 46.9% after global placement and 47.5% after the clock tree
 and hold repair, against the 48% aimed at for the routed block. The outline is frozen with
 the RTL, and the utilization script holds the routed block to 48% within one point.
+
+The cells of the synthesized netlist by unit, at the chosen sizing and, from the first
+synthesis of the full design on an earlier revision of the RTL, at two columns a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, 1 column, 64 positions
+     - flops
+     - cells, 2 columns, 64 positions
+   * - LDPC engine
+     - 24,244
+     - 3,265
+     - 33,908
+   * - BCH decoder
+     - 9,424
+     - 1,410
+     - 9,433
+   * - frame stores
+     - 6,517
+     - 923
+     - 6,533
+   * - lane input
+     - 4,149
+     - 1,213
+     - 4,164
+   * - analyzer
+     - 2,411
+     - 713
+     - 2,428
+   * - register file
+     - 1,566
+     - 320
+     - 1,515
+   * - framer
+     - 1,089
+     - 315
+     - 1,029
+   * - ring node
+     - 784
+     - 266
+     - 755
+   * - reset synchronizers and top
+     - 32
+     - 6
+     - 32
+   * - total, without the 10 memories
+     - 50,216
+     - 8,431
+     - 59,797
 
 Memories
 --------
@@ -135,7 +187,7 @@ libraries when the block is built, and writes what it derives into the build fol
 - Reserved tracks. The script reads the block's track grids of M6 (horizontal, 64 nm pitch)
   and M7 (vertical, 64 nm pitch) and takes every fourth track, counted from the first. An
   obstruction of the layer's wire width (32 nm) covers each such track across the whole
-  die: 754 of 3,016 M6 tracks and 1,050 of 4,199 M7 tracks in the outline above. The router
+  die: 734 of 2,936 M6 tracks and 1,022 of 4,087 M7 tracks in the outline above. The router
   treats an obstruction like metal, so no signal wire, pin or supply shape comes closer than
   the layer's spacing.
 - Clock trunks. The global router keeps the clock nets from the root to the last buffer
@@ -166,7 +218,7 @@ Power grid
   in alternate columns, because the histogram (8.4 um wide) can fall between two M9 straps
   of one net.
 
-The grid has about 45,000 stacks. The flow checks that all shapes of both nets are joined
+The grid has about 42,000 stacks. The flow checks that all shapes of both nets are joined
 at the floorplan, and again with every cell after placement. The static drop is judged by
 sign-off with the memories at 3 mW (frame stores) and 1 mW (FIFO and histogram), fed at the
 chip's bumps over the block.
@@ -193,27 +245,27 @@ read again, so that the port budgets count from the mean arrival at the register
      - latency
      - skew of the tree
    * - ``clk_core``
-     - 7,322
-     - 255 to 267 ps
-     - 12.8 ps
+     - 7,132
+     - 240 to 250 ps
+     - 9.9 ps
    * - ``clk_lane``
      - 1,121
-     - 136 to 138 ps
-     - 1.7 ps
+     - 137 to 139 ps
+     - 1.8 ps
    * - ``clk_ring``
      - 182
-     - 80 to 81 ps
-     - 0.6 ps
+     - 85 to 86 ps
+     - 1.1 ps
 
 The memories need 50 ps of hold at every corner on each input. Hold is repaired at the slow
 and the fast corner with 5 ps in hand, and the delay cells (HB1 to HB4), which are barred
-everywhere else with the other sub-unit cells, are allowed there. They cover the memory
-inputs with 2,129 cells, where plain buffers took 7,673.
+everywhere else with the other sub-unit cells, are allowed there. With them hold repair
+added 2,365 cells; with plain buffers it had added 7,673 at the two-column sizing.
 
 Scan
 ----
 
-All 8,625 flops become scan flops (SDFH, which has only QN, so a chain inverts at every
+All 8,431 flops become scan flops (SDFH, which has only QN, so a chain inverts at every
 stage) after the floorplan, with their scan enable on ``scan_en``. After the first global
 placement the flow stitches 16 chains by location, each within one clock domain. A
 domain's flops are cut into as many vertical stripes of equal count as it has chains, west
@@ -230,10 +282,10 @@ drives ``scan_out`` through a buffer, in place of the tie that the RTL puts ther
      - scan ports
      - length
    * - ``clk_core``
-     - 7,322
+     - 7,132
      - 13
      - 0 to 12
-     - 563 or 564
+     - 548 or 549
    * - ``clk_lane`` (port capture and FIFO storage)
      - 1,121
      - 2
@@ -264,7 +316,7 @@ Margins
    * - derates on cells and nets
      - 0.95 early, 1.05 late; 0.90 and 1.10 on the memories, which have a typical view only
    * - hold slack kept in repair, at the slow and the fast corner
-     - 5 ps
+     - 5 ps, and 50 ps more on the scan inputs, whose first flop can sit late on the tree
    * - skew bound of the tree builder
      - 60 ps of the 80 ps per domain
    * - crossings and reset inputs
