@@ -45,7 +45,9 @@ source $build/rules/padding.tcl
 global_route -congestion_report_file $out_dir/congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $out_dir/congestion_repaired.rpt
@@ -56,6 +58,46 @@ report_tns >> $out_dir/timing_global_route.rpt
 report_worst_slack -min >> $out_dir/timing_global_route.rpt
 
 # DETAILED ROUTE
+detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+
+# HOLD ON EXTRACTED WIRES
+# The routed clock arrivals differ from the global route's estimate by up to 30 ps, which
+# leaves some memory inputs short of their 50 ps of hold. Hold is repaired once more on the
+# extracted wires; the nets of new and moved cells lose their wires and are routed again.
+extract_parasitics -ext_model_file $rc_rules
+write_spef $out_dir/$top.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/$top.spef
+}
+set block [ord::get_db_block]
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+global_route -start_incremental
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets routed again after hold repair: [dict size $touched]"
+global_route -end_incremental
 detailed_route -output_drc $out_dir/drc.rpt -verbose 1
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
