@@ -259,8 +259,8 @@ read again, so that the port budgets count from the mean arrival at the register
 
 The memories need 50 ps of hold at every corner on each input. Hold is repaired at the slow
 and the fast corner with 5 ps in hand after the tree, after global routing, and once more on
-the extracted wires after detailed routing, since the routed clock arrivals moved by up to
-30 ps from the global route's estimate and left some memory inputs short. The delay cells
+the extracted wires after detailed routing, where the last run found five endpoints short
+of hold that the global route's estimate had met. The delay cells
 (HB1 to HB4), which are barred everywhere else with the other sub-unit cells, are allowed
 in hold repair. With them hold repair
 added 2,365 cells; with plain buffers it had added 7,673 at the two-column sizing.

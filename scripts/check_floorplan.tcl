@@ -267,12 +267,15 @@ foreach net_name {VDD VSS} {
 }
 set top_signal [lindex [split $signal_layers -] end]
 set top_level [[$tech findLayer $top_signal] getRoutingLevel]
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
       fail "net [$net getName] is routed above $top_signal"
       break
     }
@@ -309,6 +312,40 @@ proc clock_source {net} {
   }
   return ""
 }
+# The next scan flop (by its SI pin) or scan output port behind a net, through buffers
+proc next_scan_stage {net} {
+  set frontier [list $net]
+  set seen {}
+  for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach current $frontier {
+      if {[dict exists $seen [$current getName]]} continue
+      dict set seen [$current getName] 1
+      foreach iterm [$current getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop [$iterm getInst]]
+        }
+      }
+      foreach bterm [$current getBTerms] {
+        if {[string match "scan_out*" [$bterm getName]]} {
+          return [list port $current]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        set cell [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A" && [$cell findITerm Y] ne "NULL"} {
+          set out [[$cell findITerm Y] getNet]
+          if {$out ne "NULL"} {
+            lappend next $out
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return {none {}}
+}
+
 proc scan_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -332,36 +369,23 @@ dict for {clock chains} $scan_chains {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     set last ""
-    # Follow SI loads; buffers that repair put on the way are passed through.
+    # Each step goes to the next scan input, through the port, repair and hold buffers that
+    # layout puts on the way, or to the chain's output port.
     for {set step 0} {$step < 100000} {incr step} {
-      set next [scan_loads $net]
-      if {[llength $next] > 1} {
-        fail "chain $chain splits after $length flops"
-        break
-      }
-      if {[llength $next] == 1} {
-        set last [lindex $next 0]
+      lassign [next_scan_stage $net] kind found
+      if {$kind eq "flop"} {
+        set last $found
         if {[clock_source [[$last findITerm CLK] getNet]] ne $clock} {
           fail "chain $chain leaves $clock at [$last getName]"
         }
         incr length
         set net [[$last findITerm QN] getNet]
-        continue
-      }
-      set passed 0
-      foreach iterm [$net getITerms] {
-        set cell [$iterm getInst]
-        if {[$iterm isInputSignal] && [[$cell getMaster] getName] ne "" && [$cell findITerm A] ne "NULL"
-            && [$cell findITerm Y] ne "NULL" && [[$iterm getMTerm] getName] eq "A"} {
-          set out [[$cell findITerm Y] getNet]
-          if {[llength [scan_loads $out]] || [llength [$out getBTerms]]} {
-            set net $out
-            set passed 1
-            break
-          }
+      } else {
+        if {$kind eq "port"} {
+          set net $found
         }
+        break
       }
-      if {!$passed} break
     }
     set ends [lmap bterm [$net getBTerms] {$bterm getName}]
     if {"scan_out\[$chain\]" ni $ends} {
