@@ -34,10 +34,10 @@ netlist gives:
 
    * - term
      - value
-   * - ``A_syn``, 50,216 standard cells
-     - 6,902.5 um2
-   * - ``A_scan``, 8,431 flops
-     - 614.6 um2
+   * - ``A_syn``, 50,329 standard cells
+     - 6,904.5 um2
+   * - ``A_scan``, 8,437 flops
+     - 615.1 um2
    * - ``g``
      - 10%
    * - ``A_tap``
@@ -51,9 +51,10 @@ netlist gives:
    * - die, with about 2 um on each side for the pins
      - 261.522 x 187.920 um
 
-The measured utilization was 46.9% after global placement and 47.5% after the clock tree
-and hold repair, against the 48% aimed at for the routed block. The outline is frozen with
-the RTL, and the utilization script holds the routed block to 48% within one point.
+The measured utilization was 46.9% after global placement, 47.6% after the clock tree and
+hold repair, and 47.7% on the routed and filled block, against the 48% aimed at. The outline
+is frozen with the RTL, and the utilization script holds the routed block to 48% within one
+point.
 
 The cells of the synthesized netlist by unit, at the chosen sizing and, from the first
 synthesis of the full design on an earlier revision of the RTL, at two columns a cycle:
@@ -66,35 +67,35 @@ synthesis of the full design on an earlier revision of the RTL, at two columns a
      - flops
      - cells, 2 columns, 64 positions
    * - LDPC engine
-     - 24,244
-     - 3,265
+     - 24,311
+     - 3,271
      - 33,908
    * - BCH decoder
-     - 9,424
+     - 9,417
      - 1,410
      - 9,433
    * - frame stores
-     - 6,517
+     - 6,504
      - 923
      - 6,533
    * - lane input
-     - 4,149
+     - 4,168
      - 1,213
      - 4,164
    * - analyzer
-     - 2,411
+     - 2,428
      - 713
      - 2,428
    * - register file
-     - 1,566
+     - 1,599
      - 320
      - 1,515
    * - framer
-     - 1,089
+     - 1,087
      - 315
      - 1,029
    * - ring node
-     - 784
+     - 783
      - 266
      - 755
    * - reset synchronizers and top
@@ -102,8 +103,8 @@ synthesis of the full design on an earlier revision of the RTL, at two columns a
      - 6
      - 32
    * - total, without the 10 memories
-     - 50,216
-     - 8,431
+     - 50,329
+     - 8,437
      - 59,797
 
 Memories
@@ -187,7 +188,7 @@ libraries when the block is built, and writes what it derives into the build fol
 - Reserved tracks. The script reads the block's track grids of M6 (horizontal, 64 nm pitch)
   and M7 (vertical, 64 nm pitch) and takes every fourth track, counted from the first. An
   obstruction of the layer's wire width (32 nm) covers each such track across the whole
-  die: 734 of 2,936 M6 tracks and 1,022 of 4,087 M7 tracks in the outline above. The router
+  die: 734 of 2,936 M6 tracks and 1,022 of 4,086 M7 tracks in the outline above. The router
   treats an obstruction like metal, so no signal wire, pin or supply shape comes closer than
   the layer's spacing.
 - Clock trunks. The global router keeps the clock nets from the root to the last buffer
@@ -245,30 +246,30 @@ read again, so that the port budgets count from the mean arrival at the register
      - latency
      - skew of the tree
    * - ``clk_core``
-     - 7,132
-     - 240 to 250 ps
-     - 9.9 ps
+     - 7,134
+     - 253 to 260 ps
+     - 7.0 ps
    * - ``clk_lane``
      - 1,121
-     - 137 to 139 ps
-     - 1.8 ps
+     - 131 to 133 ps
+     - 2.5 ps
    * - ``clk_ring``
      - 182
-     - 85 to 86 ps
-     - 1.1 ps
+     - 89 ps
+     - 0.8 ps
 
 The memories need 50 ps of hold at every corner on each input. Hold is repaired at the slow
 and the fast corner with 5 ps in hand after the tree, after global routing, and once more on
-the extracted wires after detailed routing, where the last run found five endpoints short
-of hold that the global route's estimate had met. The delay cells
-(HB1 to HB4), which are barred everywhere else with the other sub-unit cells, are allowed
-in hold repair. With them hold repair
-added 2,365 cells; with plain buffers it had added 7,673 at the two-column sizing.
+the extracted wires after detailed routing, where a run found five endpoints short of hold
+that the global route's estimate had met. The delay cells (HB1 to HB4), which are barred
+everywhere else with the other sub-unit cells, are allowed in hold repair. With them hold
+repair after the tree added 3,042 cells; plain buffers had added 7,673 at the two-column
+sizing.
 
 Scan
 ----
 
-All 8,431 flops become scan flops (SDFH, which has only QN, so a chain inverts at every
+All 8,437 flops become scan flops (SDFH, which has only QN, so a chain inverts at every
 stage) after the floorplan, with their scan enable on ``scan_en``. After the first global
 placement the flow stitches 16 chains by location, each within one clock domain. A
 domain's flops are cut into as many vertical stripes of equal count as it has chains, west
@@ -285,7 +286,7 @@ drives ``scan_out`` through a buffer, in place of the tie that the RTL puts ther
      - scan ports
      - length
    * - ``clk_core``
-     - 7,132
+     - 7,134
      - 13
      - 0 to 12
      - 548 or 549
@@ -300,7 +301,8 @@ drives ``scan_out`` through a buffer, in place of the tie that the RTL puts ther
      - 15
      - 182
 
-Timing repair buffers ``scan_en`` into a tree. In the layout flow ``scan_en`` is left free,
+Repair buffers ``scan_en`` into a tree of 476 buffers in 13 levels, with a fanout of at most
+49, to its 8,441 scan and clock gate enables. In the layout flow ``scan_en`` is left free,
 so that shift paths get hold repair together with the functional ones; the sign-off modes
 hold it at 0 (functional) or 1 (shift, every clock at 10 ns) by case analysis.
 

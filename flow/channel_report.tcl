@@ -1,5 +1,3 @@
-# Nets that leave each frame store's channel through its mouth, by layer, from the global route's
-# guides, against the tracks that cross the mouth. Sourced by a stage with a routed block loaded.
 set report [open $out_dir/channels.rpt w]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,6 +23,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Nets that leave each channel through its mouth, by layer, from the global route's guides,
+# against the tracks that cross the mouth
 puts $report [format "%-28s %6s %6s %6s %6s %6s %6s %8s" channel M2 M3 M4 M5 M6 M7 use]
 foreach channel [lsort -index 0 -integer $channels] {
   lassign $channel x1 x2 mouth north

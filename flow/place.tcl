@@ -47,10 +47,35 @@ report_checks -path_delay max -group_path_count 10 > $out_dir/paths.rpt
 report_checks -path_delay max -from [get_cells $ring_flops] -to [get_cells $flip_flops] -group_path_count 5 > $out_dir/loop_read.rpt
 report_checks -path_delay max -from [get_cells $flip_flops] -to [get_cells $ring_flops] -group_path_count 5 > $out_dir/loop_write.rpt
 
-set fanout [open $out_dir/scan_enable.rpt w]
-set scan_enable [[$block findBTerm scan_en] getNet]
-puts $fanout "scan_en drives [llength [$scan_enable getITerms]] pins directly"
-close $fanout
+# Buffers, sinks and levels of the scan enable's tree
+set frontier [list [[$block findBTerm scan_en] getNet]]
+set buffers 0
+set sinks 0
+set levels 0
+set widest 0
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    set fanout 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr fanout
+      set cell [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "A" && [$cell findITerm Y] ne "NULL"} {
+        incr buffers
+        lappend next [[$cell findITerm Y] getNet]
+      } else {
+        incr sinks
+      }
+    }
+    set widest [expr {max($widest, $fanout)}]
+  }
+  set frontier $next
+  incr levels
+}
+set report [open $out_dir/scan_enable.rpt w]
+puts $report "scan_en: $buffers buffers, $sinks sinks, $levels levels, largest fanout $widest"
+close $report
 
 # GLOBAL ROUTE
 global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt -verbose
