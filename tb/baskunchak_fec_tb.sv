@@ -323,6 +323,10 @@ module baskunchak_fec_tb;
     int state;
     bit payload_done;
     bit record_done;
+    int commit_cycle;     // core cycle of the lane edge that took word 509
+    int sof_cycle;
+    int eof_cycle;
+    realtime sof_time;
   } entry_t;
 
   entry_t entries [$];
@@ -451,6 +455,10 @@ module baskunchak_fec_tb;
     entry.state = PENDING;
     entry.payload_done = 1'b0;
     entry.record_done = 1'b0;
+    entry.commit_cycle = core_cycle;
+    entry.sof_cycle = -1;
+    entry.eof_cycle = -1;
+    entry.sof_time = -1.0;
     entries.push_back(entry);
     next_sequence++;
     framing_pending = 0;
@@ -500,7 +508,7 @@ module baskunchak_fec_tb;
   // SCOREBOARD STATE
   int     payload_head = 0;
   int     payload_word = 0;
-  int     payload_spacing = 0;
+  int     chien_width = 64;
   int     payload_errors = 0;
   int     last_payload_cycle = 0;
   int     record_head = 0;
@@ -509,6 +517,8 @@ module baskunchak_fec_tb;
   int     largest_cycles = 0;
   int     histogram [256];
   int     core_cycle = 0;
+  int     latency_minimum = 0;
+  int     latency_maximum = -1;
 
   function automatic logic [127:0] expected_record(int i, bit dropped_flag, logic [127:0] actual);
     logic [127:0] record;
@@ -568,6 +578,55 @@ module baskunchak_fec_tb;
     payload_word = 0;
   endfunction
 
+  // DRAIN TIMING
+  // The decode of a codeword lasts 277 + 256 i cycles with one column a cycle (150 + 128 i with two),
+  // and a drain's first payload word leaves 519 cycles after its start (520 at a width of 32). A
+  // drain starts two cycles after the previous drain's end at the earliest.
+  function automatic int decode_cycles(logic [127:0] record);
+    int iterations;
+    iterations = int'(record[ITERATIONS_LSB +: 5]);
+    if (control_reset == CONTROL_RESET_ONE)
+      return 277 + 256 * iterations;
+    return 150 + 128 * iterations;
+  endfunction
+
+  function automatic int first_word_delay();
+    return (chien_width == 64) ? 519 : 520;
+  endfunction
+
+  // A codeword that finds the engine idle at its commit and the drain idle at its decode's end
+  // leaves its first payload word a fixed time after the commit plus its decode; one that waits
+  // for the drain follows the previous codeword's last word as early as allowed. Only the lane
+  // crossing moves the commit seen here against the core, by a cycle or two.
+  localparam int LATENCY_SPREAD = 3;
+
+  function automatic void check_drain_timing(int i);
+    int previous;
+    int latency;
+    previous = i - 1;
+    while (previous >= 0 && !(entries[previous].payload_done && entries[previous].epoch == entries[i].epoch))
+      previous--;
+    if (previous >= 0 && entries[i].sof_cycle - entries[previous].eof_cycle < first_word_delay() + 2) begin
+      fail($sformatf("%s first payload word %0d cycles after the previous codeword's last, at least %0d allowed",
+                     describe(i), entries[i].sof_cycle - entries[previous].eof_cycle, first_word_delay() + 2));
+      return;
+    end
+    if (previous >= 0 && entries[i].commit_cycle < entries[previous].sof_cycle - first_word_delay())
+      return;
+    if (previous >= 0 && entries[i].sof_cycle - entries[previous].eof_cycle == first_word_delay() + 2)
+      return;
+    latency = entries[i].sof_cycle - entries[i].commit_cycle -
+              decode_cycles(model_record(entries[i].set, entries[i].index));
+    if (latency_maximum >= 0 &&
+        (latency > latency_minimum + LATENCY_SPREAD || latency < latency_maximum - LATENCY_SPREAD))
+      fail($sformatf("%s first payload word %0d cycles after its commit and decode; earlier codewords took %0d to %0d",
+                     describe(i), latency, latency_minimum, latency_maximum));
+    if (latency_maximum < 0 || latency < latency_minimum)
+      latency_minimum = latency;
+    if (latency > latency_maximum)
+      latency_maximum = latency;
+  endfunction
+
   function automatic void check_payload_word();
     int skips;
     logic [63:0] expected;
@@ -601,16 +660,14 @@ module baskunchak_fec_tb;
         break;
       end
       entries[payload_head].state = PRESENT;
+      entries[payload_head].sof_cycle = core_cycle;
+      entries[payload_head].sof_time = $realtime;
       payload_errors = 0;
-    end else begin
-      if (payload_spacing == 0) begin
-        payload_spacing = core_cycle - last_payload_cycle;
-        if (payload_spacing != 1 && payload_spacing != 2)
-          fail($sformatf("payload words %0d cycles apart; the specification allows 1 or 2", payload_spacing));
-      end else if (core_cycle - last_payload_cycle != payload_spacing) begin
-        fail($sformatf("%s payload word %0d came %0d cycles after the previous one, expected %0d",
-                       describe(payload_head), payload_word, core_cycle - last_payload_cycle, payload_spacing));
-      end
+      check_drain_timing(payload_head);
+    end else if (core_cycle - last_payload_cycle != 64 / chien_width) begin
+      fail($sformatf("%s payload word %0d came %0d cycles after the previous one, expected %0d with CHIEN_WIDTH %0d",
+                     describe(payload_head), payload_word, core_cycle - last_payload_cycle, 64 / chien_width,
+                     chien_width));
     end
     last_payload_cycle = core_cycle;
     expected = library_payload(entries[payload_head].set, entries[payload_head].index, payload_word);
@@ -627,6 +684,7 @@ module baskunchak_fec_tb;
     payload_word++;
     if (payload_word == PAYLOAD_WORDS) begin
       entries[payload_head].payload_done = 1'b1;
+      entries[payload_head].eof_cycle = core_cycle;
       payload_head++;
       payload_word = 0;
     end
@@ -680,8 +738,9 @@ module baskunchak_fec_tb;
     if (actual !== expected)
       fail($sformatf("%s record %h, expected %h (cycles masked)", describe(record_head), actual, expected));
     cycles = int'(record_cycles(data));
-    if (cycles > SLOT_CYCLES || cycles == 0)
-      fail($sformatf("%s record cycles field %0d outside 1 to %0d", describe(record_head), cycles, SLOT_CYCLES));
+    if (cycles != decode_cycles(expected))
+      fail($sformatf("%s record cycles field %0d, expected %0d for %0d iterations", describe(record_head), cycles,
+                     decode_cycles(expected), expected[ITERATIONS_LSB +: 5]));
     if (cycles > largest_cycles)
       largest_cycles = cycles;
     histogram[histogram_bin(expected)]++;
@@ -814,6 +873,8 @@ module baskunchak_fec_tb;
     bit          maybe_ignored;
     bit          late;
     bit          retry;
+    realtime     driven_time;
+    realtime     claimed_time;
   } request_t;
 
   slot_t    ring_queue [$];
@@ -925,6 +986,7 @@ module baskunchak_fec_tb;
         end
         pending = slot.request;
         requests[slot.request].claimed_cycle = ring_cycle;
+        requests[slot.request].claimed_time = $realtime;
         if (slot.core_state != OUT_OF_RESET)
           requests[slot.request].allow_late_error = 1'b1;
         if (!rst_core_n || $realtime - core_assert_time < 6.0 * ring_ns) begin
@@ -1026,6 +1088,8 @@ module baskunchak_fec_tb;
     end
     slot.ring_state = ring_view(capture);
     slot.core_state = core_view(capture);
+    if (slot.request >= 0)
+      requests[slot.request].driven_time = $realtime;
     ring_in_valid = slot.valid;
     ring_in_data = slot.word;
     ring_history[(ring_cycle + 2) % 4] = slot;
@@ -1047,6 +1111,8 @@ module baskunchak_fec_tb;
     r.maybe_ignored = 1'b0;
     r.late = 1'b0;
     r.retry = 1'b0;
+    r.driven_time = -1.0;
+    r.claimed_time = -1.0;
     requests.push_back(r);
     return requests.size() - 1;
   endfunction
@@ -1110,6 +1176,23 @@ module baskunchak_fec_tb;
     if (outcome != LATE_ERROR)
       fail($sformatf("access %0d to register %h gave outcome %0d, expected an error response", kind, address,
                      outcome));
+  endtask
+
+  // The node captures a word at the rising edge after it is driven and raises its request line at
+  // the next one; the core side takes the request after its two-flop synchronizer. The request is
+  // driven at the falling edge that brings this closest to the target time.
+  function automatic realtime core_arrival(realtime driven);
+    return driven + 1.5 * ring_ns + 2.5 * core_ns;
+  endfunction
+
+  task automatic request_at(int id, realtime target);
+    @(negedge clk_ring);
+    #0.001;
+    while (ring_queue.size() != 0 || core_arrival($realtime - 0.001 + ring_ns) < target - ring_ns / 2.0) begin
+      @(negedge clk_ring);
+      #0.001;
+    end
+    queue_slot(1'b1, requests[id].word, id);
   endtask
 
   task automatic wait_ring_idle();
@@ -1195,6 +1278,50 @@ module baskunchak_fec_tb;
       repeat (4) @(negedge clk_ring);
     end
     fail("histogram sweep not done 40 status reads after the core reset");
+  endtask
+
+  // Between STATUS reads that show the sweep still running, a read-and-clear goes to the core. One
+  // that reaches the histogram before the sweep ends gets an error response, one after it the bin's
+  // count. The sweep ends about 259 cycles after the release (two synchronizer stages and 256 bins),
+  // and the request reaches the histogram about six cycles after the node raises its request line.
+  task automatic clear_during_sweep();
+    int id;
+    int outcome;
+    int refused;
+    logic [31:0] status;
+    logic [31:0] count;
+    realtime reached;
+    refused = 0;
+    for (int i = 0; i < 40; i++) begin
+      ring_access(READ_REQUEST, ADDR_STATUS, 32'd0, 1'b1, 1'b1, 1'b0, 32'd0, outcome, status);
+      if (outcome == ANSWERED && status[0])
+        break;
+      if (outcome != ANSWERED) begin
+        repeat (2) @(negedge clk_ring);
+        continue;
+      end
+      id = new_request(READ_REQUEST, ADDR_HIST_READ_CLEAR, 32'd0, 1'b1, 1'b1, 1'b0, 32'd0);
+      queue_slot(1'b1, requests[id].word, id);
+      wait_request(id, outcome, count);
+      if (outcome != ANSWERED && outcome != LATE_ERROR) begin
+        repeat (2) @(negedge clk_ring);
+        continue;
+      end
+      reached = requests[id].claimed_time - ring_ns / 2.0 + 6.0 * core_ns - core_release_time;
+      if (outcome == ANSWERED && reached < 250.0 * core_ns)
+        fail($sformatf("HIST_READ_CLEAR answered with %0d, reaching the core %0.0f cycles after the reset, in the sweep",
+                       count, reached / core_ns));
+      if (outcome == LATE_ERROR && reached > 268.0 * core_ns)
+        fail($sformatf("HIST_READ_CLEAR refused, reaching the core %0.0f cycles after the reset, after the sweep",
+                       reached / core_ns));
+      if (outcome == ANSWERED && count !== 32'(histogram[0]))
+        fail($sformatf("HIST_READ_CLEAR of bin 0 right after the sweep reads %0d, expected %0d", count, histogram[0]));
+      if (outcome == ANSWERED)
+        histogram[0] = 0;
+      refused += outcome == LATE_ERROR;
+    end
+    if (refused == 0)
+      fail("bench: no HIST_READ_CLEAR reached the core during the histogram sweep");
   endtask
 
   task automatic read_clear_bin(int bin, output logic [31:0] count);
@@ -1450,6 +1577,7 @@ module baskunchak_fec_tb;
     wait_request(id, outcome, result);
     if (first_ring_address == ADDR_HIST_READ_CLEAR && outcome == ANSWERED)
       fail("histogram read answered right after a core reset, before the sweep can be done");
+    clear_during_sweep();
     wait_sweep_done();
     check_reset_registers();
     expect_register(ADDR_CODEWORDS, 32'd0);
@@ -1522,6 +1650,22 @@ module baskunchak_fec_tb;
     wait_lane_empty();
     wait_outputs(4.0 * SLOT_CYCLES * core_ns);
     check_counters();
+    check_histogram(1);
+
+    // TWO CORE RESETS CLOSE TOGETHER
+    // The second reset meets the lane's hold acknowledge of the first one rising, high or falling
+    for (int gap = 8; gap <= 32; gap += 8) begin
+      assert_core_reset();
+      wait_core_cycles(4);
+      release_core_reset();
+      wait_core_cycles(gap);
+      assert_core_reset();
+      wait_core_cycles(4);
+      after_core_reset(SHORT, 1, 0, ADDR_ID);
+      wait_lane_empty();
+      wait_outputs(4.0 * SLOT_CYCLES * core_ns);
+      check_counters();
+    end
     check_histogram(1);
   endtask
 
@@ -1696,6 +1840,10 @@ module baskunchak_fec_tb;
     first = commits;
     queue_codeword(LIMIT, chosen);
     queue_codeword(LIMIT, (chosen + 1) % set_size[LIMIT]);
+
+    // The limit set's own codewords run to the limit through every threshold class
+    for (int i = set_size[SHORT]; i < set_size[LIMIT]; i++)
+      queue_codeword(LIMIT, i);
     while (commits == first)
       @(negedge clk_core);
     write_settings(LIMIT);
@@ -1738,6 +1886,26 @@ module baskunchak_fec_tb;
     wait_sweep_done();
     expect_register(ADDR_CONTROL, control_reset);
 
+    // CORE RESET WHILE THE CORE SIDE HOLDS AN ACCESS
+    // A read-and-clear keeps the core side busy for about ten cycles. The reset lands two cycles
+    // later each time, from before the core takes the request to after it has answered, and the
+    // core side must take the next requests as usual.
+    for (int k = 0; k < 7; k++) begin
+      first = new_request(READ_REQUEST, ADDR_HIST_READ_CLEAR, 32'd0, 1'b1, 1'b1, 1'b0, 32'd0);
+      queue_slot(1'b1, requests[first].word, first);
+      while (requests[first].driven_time < 0.0)
+        @(negedge clk_ring);
+      #(requests[first].driven_time + 1.5 * ring_ns + (2.0 + 2.0 * k) * core_ns - $realtime);
+      assert_core_reset();
+      #(6.0 * core_ns);
+      release_core_reset();
+      wait_request(first, outcome, result);
+      if (outcome != LATE_ERROR && outcome != ANSWERED)
+        fail($sformatf("read-and-clear met by a core reset gave outcome %0d", outcome));
+      wait_sweep_done();
+      expect_register(ADDR_HIST_INDEX, 32'd0);
+    end
+
     // PASS-THROUGH WHILE THE CORE IS IN RESET
     first = new_request(WRITE_REQUEST, ADDR_WEIGHT0, 32'h1111_2222, 1'b1, 1'b1, 1'b0, 32'd0);
     queue_slot(1'b1, requests[first].word, first);
@@ -1760,6 +1928,91 @@ module baskunchak_fec_tb;
     wait_lane_empty();
     wait_outputs(4.0 * SLOT_CYCLES * core_ns);
     check_counters();
+    check_histogram(1);
+    requests_on_updates();
+  endtask
+
+  // Codewords 2,501 core cycles apart meet the ring clock about a core cycle later in its phase each
+  // time (half a cycle earlier with a 7.3 ns ring clock). For each codeword, a HIST_READ_CLEAR of its
+  // bin (first half) or a BCH_FAILURES read (second half) is timed to reach the core with its last
+  // payload word, where the histogram update and the failure count are made, so that over the run
+  // the arrival moves across a whole ring cycle around those cycles.
+  localparam int UPDATE_CODEWORDS = 24;
+
+  task automatic requests_on_updates();
+    int failing;
+    int base;
+    int bin;
+    int id;
+    int outcome;
+    int failures;
+    int fails;
+    int cleared [256];
+    realtime last_word;
+    realtime offset;
+    logic [31:0] result;
+    failing = -1;
+    for (int i = 0; i < set_size[WORKLOAD] && failing < 0; i++) begin
+      if (record_fail(workload_record[i]) && workload_record[i][CONVERGED_BIT])
+        failing = i;
+    end
+    if (failing < 0) begin
+      fail("the workload set has no converged codeword with an uncorrectable BCH word");
+      return;
+    end
+    bin = histogram_bin(workload_record[failing]);
+    fails = int'(workload_record[failing][BCH0_FAIL_BIT]) + int'(workload_record[failing][BCH1_FAIL_BIT]);
+    write_register(ADDR_HIST_INDEX, 32'(bin), 32'(bin));
+    cleared = '{default: 0};
+    base = entries.size();
+    for (int k = 0; k < UPDATE_CODEWORDS; k++)
+      queue_codeword(WORKLOAD, failing);
+    for (int k = 0; k < UPDATE_CODEWORDS; k++) begin
+      while (entries.size() <= base + k || entries[base + k].sof_time < 0.0)
+        @(negedge clk_core);
+      last_word = entries[base + k].sof_time + real'((PAYLOAD_WORDS - 1) * (64 / chien_width)) * core_ns;
+      failures = 0;
+      foreach (entries[i]) begin
+        if (entries[i].epoch == epoch && entries[i].payload_done)
+          failures += int'(model_record(entries[i].set, entries[i].index)[BCH0_FAIL_BIT]) +
+                      int'(model_record(entries[i].set, entries[i].index)[BCH1_FAIL_BIT]);
+      end
+      if (k < UPDATE_CODEWORDS / 2) begin
+        id = new_request(READ_REQUEST, ADDR_HIST_READ_CLEAR, 32'd0, 1'b1, 1'b0, 1'b0, 32'd0);
+        request_at(id, last_word + 2.0 * core_ns);
+        wait_request(id, outcome, result);
+        offset = core_arrival(requests[id].driven_time) - last_word;
+        note($sformatf("HIST_READ_CLEAR reached the core about %0.1f cycles after the last payload word and read %0d",
+                       offset / core_ns, result));
+        if (outcome != ANSWERED)
+          fail($sformatf("HIST_READ_CLEAR on the update cycle not answered (outcome %0d)", outcome));
+        else
+          cleared[bin] += int'(result);
+      end else begin
+        id = new_request(READ_REQUEST, ADDR_BCH_FAILURES, 32'd0, 1'b1, 1'b0, 1'b0, 32'd0);
+        request_at(id, last_word);
+        wait_request(id, outcome, result);
+        offset = core_arrival(requests[id].driven_time) - last_word;
+        note($sformatf("BCH_FAILURES read reached the core about %0.1f cycles after the last payload word and read %0d",
+                       offset / core_ns, result));
+        if (outcome != ANSWERED)
+          fail($sformatf("BCH_FAILURES read on the increment cycle not answered (outcome %0d)", outcome));
+        else if (int'(result) != failures && int'(result) != failures + fails)
+          fail($sformatf("BCH_FAILURES reads %0d next to its increment, expected %0d or %0d", result, failures,
+                         failures + fails));
+        else if ((offset < -6.0 * core_ns && int'(result) != failures) ||
+                 (offset > 6.0 * core_ns && int'(result) != failures + fails))
+          fail($sformatf("BCH_FAILURES reads %0d for a read %0.1f cycles from the increment", result, offset / core_ns));
+      end
+    end
+    wait_outputs(4.0 * SLOT_CYCLES * core_ns);
+    foreach (cleared[i]) histogram[i] -= cleared[i];
+    foreach (histogram[i]) begin
+      if (histogram[i] < 0)
+        fail($sformatf("histogram bin %0d returned %0d more counts than records", i, -histogram[i]));
+    end
+    check_counters();
+    check_histogram(0);
   endtask
 
   // R3: fill the record FIFO with rec_ready low, see a record dropped, then drain with random rec_ready
@@ -1876,6 +2129,10 @@ module baskunchak_fec_tb;
     end
     if ($value$plusargs("period_ns=%f", core_ns)) begin
     end
+    if ($value$plusargs("chien_width=%d", chien_width)) begin
+    end
+    if (chien_width != 64 && chien_width != 32)
+      fail($sformatf("+chien_width=%0d, the design allows 64 or 32", chien_width));
     trace_ring = $test$plusargs("trace_ring");
     void'($urandom(seed));
     $display("NOTE test %s seed %0d clk_core %0.3f ns clk_lane %0.3f ns clk_ring %0.3f ns", test_name, seed, core_ns,
@@ -1884,9 +2141,10 @@ module baskunchak_fec_tb;
     load_set(SHORT);
     load_set(LIMIT);
     case (test_name)
-      "workload":    watchdog_ns = 80000.0;
+      "workload":    watchdog_ns = 20000.0 + 4000.0 * set_size[WORKLOAD];
       "record_full": watchdog_ns = 800000.0;
       "drops":       watchdog_ns = 90000.0;
+      "ring":        watchdog_ns = 200000.0;
       default:       watchdog_ns = 60000.0;
     endcase
     foreach (histogram[i]) histogram[i] = 0;
