@@ -73,3 +73,50 @@ name = "ring_*"
 modes = ["shift"]
 input_ns = [0.0, 5.5]
 output_ns = [0.0, 5.5]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_input.u_fifo.write_gray", "u_lane_input.hold_request", "u_lane_input.hold_acknowledge", "u_ring_node.request", "u_ring_node.u_core_side.acknowledge", "u_ring_node.u_core_side.ready"]
+reason = "Gray write pointer of the lane FIFO; request and acknowledge of the FIFO's core reset handshake; request, acknowledge and ready of the register handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.meta"]
+reason = "raw core reset into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_lane_n"]
+to = ["u_lane_reset.meta"]
+reason = "raw lane reset into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring_reset.meta"]
+reason = "raw ring reset into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_lane_reset.sync"]
+reason = "the lane's synchronized reset, seen by the core domain through a two-flop synchronizer to hold the FIFO read pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_input.u_fifo.entries"]
+to = ["u_lane_input.u_fifo.read_word"]
+reason = "FIFO words, read only below the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address", "u_ring_node.request_data"]
+to = ["u_ring_node.u_core_side.reg_write", "u_ring_node.u_core_side.reg_addr", "u_ring_node.u_core_side.reg_wdata"]
+reason = "request fields held by the ring side from before the request rises until the acknowledge returns, taken when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_core_side.response_data", "u_ring_node.u_core_side.response_error"]
+to = ["u_ring_node.response_value", "u_ring_node.response_type"]
+reason = "response held by the core side until the request falls, taken when the synchronized acknowledge is seen"
