@@ -14,8 +14,15 @@ import ldpc_code as code
 
 REPOSITORY = Path(__file__).resolve().parent.parent
 DEFAULT_SEED = 2026
-LIMIT_SETTINGS = (3, 0x11111248, 0x11111111, 0x00000011)
-SET_NUMBERS = {"workload": 1, "short": 2}
+# CONTROL 28 is clamped to the maximum. The weights w(1..8) = 0, 10, 0, 9, 0, 0, 0, 0 reach all
+# three threshold classes of the vote, with 9 and 10 on either side of the upper boundary, and
+# iteration 2 meets the bits that iteration 1 flipped.
+LIMIT_SETTINGS = (0x1c, 0x000090a0, 0x11111111, 0x00000011)
+SET_NUMBERS = {"workload": 1, "short": 2, "limit": 3}
+
+# Codewords of the workload whose BCH words carry three errors each, placed so that every bit
+# position of a payload word is corrected three times, with all three locator terms in use
+BCH_SPREAD_CODEWORDS = 32
 
 
 class Library:
@@ -140,6 +147,46 @@ def bch_errors(library, source, errors_word0, errors_word1, channel_errors, want
     raise RuntimeError("no %d-error pattern makes BCH word 0 fail" % errors_word0)
 
 
+def bch_placed(library, source, name, positions, channel_errors, fail_words=()):
+    """Errors injected at the given BCH word positions (word, bit) before LDPC encoding.
+
+    A word named in fail_words gets its errors at random positions, redrawn until the model's
+    BCH decoder reports that word as failed.
+    """
+    information = source.information()
+    for attempt in range(100):
+        generator = source.generator(attempt, 98)
+        corrupted = information.copy()
+        for w, n in positions:
+            corrupted[w * model.BCH_LENGTH + n] ^= 1
+        for w in fail_words:
+            extra = generator.choice(model.BCH_LENGTH, size=4, replace=False)
+            corrupted[w * model.BCH_LENGTH + extra] ^= 1
+        failed = [source.decoder.bch.decode(corrupted[w * model.BCH_LENGTH:(w + 1) * model.BCH_LENGTH])[2]
+                  for w in fail_words]
+        if not all(failed):
+            continue
+        received = source.channel(corrupted, channel_errors)
+        counts = ["4F" if w in fail_words else str(sum(1 for v, _ in positions if v == w)) for w in range(2)]
+        return library.add(name, received, "%d+%s" % (channel_errors, "+".join(counts)), information)
+    raise RuntimeError("no 4-error pattern makes BCH word %s fail" % (fail_words,))
+
+
+def bch_spread(library, source, count):
+    """Three errors in each BCH word, bit b of a payload word taking its turn as b = 6c + 3w + e mod 64."""
+    bits_per_word = 64
+    payload_words = model.BCH_LENGTH // bits_per_word
+    for c in range(count):
+        generator = source.generator(c, 97)
+        positions = []
+        for w in range(2):
+            words = generator.choice(payload_words, size=3, replace=False)
+            for e in range(3):
+                bit = (6 * c + 3 * w + e) % bits_per_word
+                positions.append((w, int(words[e]) * bits_per_word + bit))
+        bch_placed(library, source, "bch spread %d" % c, positions, c % 4)
+
+
 def build_workload(decoder, seed, settings):
     library = Library(decoder, settings)
     source = Source(decoder, seed, SET_NUMBERS["workload"])
@@ -153,6 +200,20 @@ def build_workload(decoder, seed, settings):
     bch_errors(library, source, 4, 0, 5, want_fail=True)
     for errors in (30, 35, 45, 50):
         noisy(library, source, "medium", errors)
+
+    # First and last bits of both BCH words, the last data bit among them
+    last_data = model.BCH_DATA - 1
+    last = model.BCH_LENGTH - 1
+    bch_placed(library, source, "bch edges",
+               [(0, 0), (0, last_data), (0, last), (1, 0), (1, last_data), (1, last)], 2)
+
+    # One error (a locator of degree 1), and two errors in one payload word
+    bch_placed(library, source, "bch 1+2", [(0, 5000), (1, 64 * 100 + 7), (1, 64 * 100 + 56)], 1)
+
+    # Three errors in one payload word, and BCH word 1 uncorrectable
+    bch_placed(library, source, "bch 3+4 word 1 fails", [(0, 64 * 17 + 1), (0, 64 * 17 + 30), (0, 64 * 17 + 62)],
+               3, fail_words=(1,))
+    bch_spread(library, source, BCH_SPREAD_CODEWORDS)
     return library
 
 
@@ -181,10 +242,45 @@ def check_workload(library, cols):
     f = by_name["bch 4+0 injected"]["figures"]
     if not (f["converged"] and f["bch0_fail"] and not f["bch1_fail"]):
         problems.append("the BCH failure codeword does not fail in word 0 alone")
+    f = by_name["bch 3+4 word 1 fails"]["figures"]
+    if not (f["converged"] and f["bch0_count"] == 3 and not f["bch0_fail"] and f["bch1_fail"]):
+        problems.append("the codeword with BCH word 1 uncorrectable does not fail in word 1 alone")
+    failing = ("limit, unconverged", "bch 4+0 injected", "bch 3+4 word 1 fails")
     for entry in library.entries:
         f = entry["figures"]
-        if entry["name"] not in ("limit, unconverged", "bch 4+0 injected") and not entry["recovered"]:
+        if entry["name"] not in failing and not entry["recovered"]:
             problems.append("%s does not recover the sent information" % entry["name"])
+        if entry["name"].startswith("bch spread") and (f["bch0_count"], f["bch1_count"]) != (3, 3):
+            problems.append("%s does not correct three errors in each BCH word" % entry["name"])
+    return problems
+
+
+def build_limit(decoder, seed, short):
+    """The short codewords under the limit settings, then two that run to the limit."""
+    library = Library(decoder, LIMIT_SETTINGS)
+    for entry in short.entries:
+        library.add(entry["name"], entry["received"], entry["errors"])
+    source = Source(decoder, seed, SET_NUMBERS["limit"])
+    noisy(library, source, "heavy at the limit", 120)
+
+    # The histogram bin saturates at 255 corrected bits, which only a long run of low weights reaches
+    information = source.information()
+    for attempt in range(40):
+        received = source.channel(information, 3000, attempt)
+        payload, figures, record = decoder.decode(received, LIMIT_SETTINGS)
+        if figures["corrections"] + figures["bch0_count"] + figures["bch1_count"] > 255:
+            library.add("bin above 255", received, 3000, information)
+            return library
+    raise RuntimeError("no codeword reaches 256 corrected bits under the limit settings")
+
+
+def check_limit(library, short):
+    problems = []
+    if not any(a["record"] != b["record"] for a, b in zip(library.entries, short.entries)):
+        problems.append("no short codeword decodes differently under the limit settings")
+    f = library.entries[len(short.entries)]["figures"]
+    if f["converged"]:
+        problems.append("the heavy limit codeword converges")
     return problems
 
 
@@ -242,10 +338,9 @@ def main():
 
     short = build_short(decoder, arguments.seed, settings)
     short.summary("short")
-    limit = Library(decoder, LIMIT_SETTINGS)
-    for entry in short.entries:
-        limit.add(entry["name"], entry["received"], entry["errors"])
+    limit = build_limit(decoder, arguments.seed, short)
     limit.summary("limit")
+    problems += check_limit(limit, short)
 
     if problems:
         for problem in problems:
