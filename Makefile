@@ -19,7 +19,7 @@ S = flow/settings
 SDC = $(wildcard constraints/*.sdc)
 
 .PHONY: all synth floorplan rules pdn scan global_place place cts route finish gds rule-reports picture ci-flow check-floorplan check-utilization equivalence early FORCE
-all: place
+all: gds
 
 # STAGES
 # A stage runs again only when the content of its inputs changes: inputs.sha256 is rewritten
@@ -50,7 +50,7 @@ $(eval $(call stage,scan,flow/scan_swap.tcl $(S)/common.tcl $(S)/scan.tcl $(BUIL
 $(eval $(call stage,global_place,flow/global_place.tcl $(S)/common.tcl $(S)/scan.tcl $(S)/place.tcl $(SDC) $(BUILD)/scan/scan.odb $(BUILD)/rules/padding.tcl,scan,$(LAYOUT) flow/global_place.tcl))
 $(eval $(call stage,cts,flow/cts.tcl $(S)/common.tcl $(S)/place.tcl $(S)/cts.tcl tools/hooks.tcl $(SDC) $(BUILD)/place/place.odb $(BUILD)/rules/padding.tcl,place,$(LAYOUT) flow/cts.tcl))
 $(eval $(call stage,route,flow/route.tcl $(S)/common.tcl $(S)/place.tcl $(S)/cts.tcl $(SDC) $(BUILD)/cts/cts.odb $(BUILD)/rules/padding.tcl $(BUILD)/rules/clock_layers.tcl,cts,$(LAYOUT) flow/route.tcl))
-$(eval $(call stage,finish,flow/finish.tcl $(S)/common.tcl $(S)/finish.tcl $(BUILD)/route/route.odb,route,$(LAYOUT) flow/finish.tcl))
+$(eval $(call stage,finish,flow/finish.tcl $(S)/common.tcl $(S)/finish.tcl $(S)/place.tcl $(SDC) $(BUILD)/route/route.odb,route,$(LAYOUT) flow/finish.tcl))
 $(eval $(call stage,place,flow/place.tcl flow/channel_report.tcl $(S)/common.tcl $(S)/floorplan.tcl $(S)/place.tcl $(SDC) $(BUILD)/global_place/global_place.odb $(BUILD)/rules/padding.tcl,global_place,$(LAYOUT) flow/place.tcl))
 
 FORCE:
