@@ -58,3 +58,12 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# The programs that the flow and the checks call
+TOOL_PROGRAMS = gatesyn laypnr poppy eqcheck openroad klayout
+
+.PHONY: tools-check
+tools-check:
+	@for program in $(TOOL_PROGRAMS); do \
+	  command -v $$program > /dev/null || { echo "missing program: $$program"; exit 1; }; \
+	done
