@@ -1890,12 +1890,12 @@ module baskunchak_fec_tb;
     // A read-and-clear keeps the core side busy for about ten cycles. The reset lands two cycles
     // later each time, from before the core takes the request to after it has answered, and the
     // core side must take the next requests as usual.
-    for (int k = 0; k < 7; k++) begin
+    for (int k = 0; k < 8; k++) begin
       first = new_request(READ_REQUEST, ADDR_HIST_READ_CLEAR, 32'd0, 1'b1, 1'b1, 1'b0, 32'd0);
       queue_slot(1'b1, requests[first].word, first);
       while (requests[first].driven_time < 0.0)
         @(negedge clk_ring);
-      #(requests[first].driven_time + 1.5 * ring_ns + (2.0 + 2.0 * k) * core_ns - $realtime);
+      #(requests[first].driven_time + 1.5 * ring_ns + 2.0 * k * core_ns - $realtime);
       assert_core_reset();
       #(6.0 * core_ns);
       release_core_reset();
