@@ -12,6 +12,8 @@ CHAINS = 16
 BUFFER = re.compile(r"^(BUFx\w+|HB\dx\w+)_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_(R|L|SL)$")
 SCAN_FLOP = re.compile(r"^SDFH\w+_ASAP7_75t_(R|L|SL)$")
+CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
+CLOCK_PORTS = ("clk_core", "clk_lane", "clk_ring")
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
@@ -98,6 +100,23 @@ def trace(netlist, model_files):
             raise TraceError("%s: net %s is driven by %s (%s), not by a buffer, an inverter or a scan flop"
                              % (what, net, name, cell))
 
+    # Follow a clock pin back through the tree's buffers, inverters and gates to a clock port
+    def clock_root(net, what):
+        seen = set()
+        while net not in CLOCK_PORTS:
+            if net in seen or net not in driver:
+                raise TraceError("%s: clock net %s does not lead back to a clock port" % (what, net))
+            seen.add(net)
+            index, pin = driver[net]
+            cell, name, pins = instances[index]
+            if BUFFER.match(cell) or INVERTER.match(cell):
+                net = pins["A"]
+            elif CLOCK_GATE.match(cell):
+                net = pins["CLK"]
+            else:
+                raise TraceError("%s: clock net %s is driven by %s (%s)" % (what, net, name, cell))
+        return net
+
     flops = [i for i, (cell, _, _) in enumerate(instances) if SCAN_FLOP.match(cell)]
     previous = {}
     for index in flops:
@@ -127,6 +146,9 @@ def trace(netlist, model_files):
         if node[1] != chain:
             raise TraceError("scan_out[%d] traces back to scan_in[%d]" % (chain, node[1]))
         members.reverse()
+        domains = sorted({clock_root(instances[i][2].get("CLK", ""), "CLK of %s" % instances[i][1]) for i in members})
+        if len(domains) != 1:
+            raise TraceError("chain %d holds flops of %s" % (chain, " and ".join(domains)))
         chains.append({
             "chain": chain,
             "length": length,
@@ -134,6 +156,7 @@ def trace(netlist, model_files):
             "first": instances[members[0]][1],
             "middle": instances[members[length // 2]][1],
             "last": instances[members[-1]][1],
+            "clock": domains[0],
         })
     unchained = [instances[i][1] for i in flops if i not in used]
     if unchained:
@@ -222,9 +245,9 @@ def main():
     lines = ["%d %d %d" % (c["chain"], c["length"], c["inversion"]) for c in chains]
     Path(arguments.out).write_text("\n".join(lines) + "\n")
     print("%s: %d scan flops on %d chains" % (top, flop_count, len(chains)))
-    print("chain length inversion first last")
+    print("chain clock     length inversion first last")
     for c in chains:
-        print("%5d %6d %9d %s %s" % (c["chain"], c["length"], c["inversion"], c["first"], c["last"]))
+        print("%5d %-9s %6d %9d %s %s" % (c["chain"], c["clock"], c["length"], c["inversion"], c["first"], c["last"]))
     return 0
 
 
