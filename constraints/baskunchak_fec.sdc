@@ -67,15 +67,12 @@ set chain_clocks {
   clk_lane {13 14}
   clk_ring {15}
 }
-# The layout flow asks 50 ps more hold on the scan inputs than the modes do: a chain's first
-# flop can sit late on the tree, and extraction moved it past what the placed estimate showed.
-set scan_input_min [expr {$scan_shift eq "free" ? -50 : 0}]
 foreach {clock chains} $chain_clocks {
   set budget [expr {0.2 * [get_property [get_clocks $clock] period]}]
   set scan_inputs [get_ports [lmap chain $chains {string cat "scan_in\[$chain\]"}]]
   set scan_outputs [get_ports [lmap chain $chains {string cat "scan_out\[$chain\]"}]]
   set_input_delay {*}[at_mean_arrival $clock] -max $budget $scan_inputs
-  set_input_delay {*}[at_mean_arrival $clock] -min $scan_input_min $scan_inputs
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 $scan_inputs
   set_output_delay {*}[at_mean_arrival $clock] -max $budget $scan_outputs
   set_output_delay {*}[at_mean_arrival $clock] -min 0 $scan_outputs
 }

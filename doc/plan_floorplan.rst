@@ -52,7 +52,7 @@ netlist gives:
      - 261.522 x 187.920 um
 
 The measured utilization was 46.9% after global placement, 47.6% after the clock tree and
-hold repair, and 47.7% on the routed and filled block, against the 48% aimed at. The outline
+hold repair, and 47.8% on the routed and filled block, against the 48% aimed at. The outline
 is frozen with the RTL, and the utilization script holds the routed block to 48% within one
 point.
 
@@ -247,24 +247,25 @@ read again, so that the port budgets count from the mean arrival at the register
      - skew of the tree
    * - ``clk_core``
      - 7,134
-     - 253 to 260 ps
-     - 7.0 ps
+     - 241 to 252 ps
+     - 10.3 ps
    * - ``clk_lane``
      - 1,121
-     - 131 to 133 ps
-     - 2.5 ps
+     - 132 to 140 ps
+     - 7.7 ps
    * - ``clk_ring``
      - 182
-     - 89 ps
-     - 0.8 ps
+     - 89 to 90 ps
+     - 0.9 ps
 
 The memories need 50 ps of hold at every corner on each input. Hold is repaired at the slow
 and the fast corner with 5 ps in hand after the tree, after global routing, and once more on
-the extracted wires after detailed routing, where a run found five endpoints short of hold
-that the global route's estimate had met. The delay cells (HB1 to HB4), which are barred
-everywhere else with the other sub-unit cells, are allowed in hold repair. With them hold
-repair after the tree added 3,042 cells; plain buffers had added 7,673 at the two-column
-sizing.
+the extracted wires after detailed routing, where the last run found one endpoint short of
+hold that the global route's estimate had met. The delay cells (HB1 to HB4), which are
+barred everywhere else with the other sub-unit cells, are allowed in hold repair, and slews
+are repaired after it with 10% of the limit kept free, since these cells drive weakly. With
+them hold repair after the tree added 2,363 cells; plain buffers had added 7,673 at the
+two-column sizing.
 
 Scan
 ----
@@ -301,7 +302,7 @@ drives ``scan_out`` through a buffer, in place of the tie that the RTL puts ther
      - 15
      - 182
 
-Repair buffers ``scan_en`` into a tree of 476 buffers in 13 levels, with a fanout of at most
+Repair buffers ``scan_en`` into a tree of 469 buffers in 13 levels, with a fanout of at most
 49, to its 8,441 scan and clock gate enables. In the layout flow ``scan_en`` is left free,
 so that shift paths get hold repair together with the functional ones; the sign-off modes
 hold it at 0 (functional) or 1 (shift, every clock at 10 ns) by case analysis.
@@ -321,7 +322,7 @@ Margins
    * - derates on cells and nets
      - 0.95 early, 1.05 late; 0.90 and 1.10 on the memories, which have a typical view only
    * - hold slack kept in repair, at the slow and the fast corner
-     - 5 ps, and 50 ps more on the scan inputs, whose first flop can sit late on the tree
+     - 5 ps
    * - skew bound of the tree builder
      - 60 ps of the 80 ps per domain
    * - crossings and reset inputs

@@ -102,6 +102,8 @@ repair_timing -setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+# The delay cells drive weakly: slews are repaired again, with room for the routed wires.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 detailed_placement
 check_placement -verbose
 

@@ -48,6 +48,7 @@ repair_timing -setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $out_dir/congestion_repaired.rpt
@@ -78,6 +79,7 @@ global_route -start_incremental
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 detailed_placement
 set touched {}
 foreach inst [$block getInsts] {
