@@ -98,3 +98,33 @@ early: $(BUILD)/global_place/done
 ci-flow: $(BUILD)/global_place/done
 	$(call unmatched_constraints,$(BUILD)/global_place/global_place.log)
 	$(MAKE) --no-print-directory check-floorplan check-utilization equivalence early
+
+# HAND-OFF VIEWS
+# From the routed block into $(BUILD)/handoff: the merged GDS, the abstract, both netlists, a
+# timing model and parasitics for each corner, and the constraints by mode. Each corner is
+# written in a session of its own, from copies of the constraints without their input drivers,
+# so that the clock port's driver is not counted into every arc. Logs, those copies and the
+# reports of the checks go to $(BUILD)/handoff_run.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_RUN = $(BUILD)/handoff_run
+VIEW_SCRIPTS = $(wildcard flow/views_*.tcl) $(S)/views.tcl scripts/check_views.tcl scripts/check_netlist.tcl
+view = $(1) > $(HANDOFF_RUN)/$(2).log 2>&1 || { tail -20 $(HANDOFF_RUN)/$(2).log; exit 1; }
+
+.PHONY: views
+views: $(HANDOFF_RUN)/done
+$(HANDOFF_RUN)/done: $(BUILD)/final/$(TOP).gds $(VIEW_SCRIPTS) $(SDC)
+	@echo "== views"
+	rm -rf $(HANDOFF) $(HANDOFF_RUN) && mkdir -p $(HANDOFF) $(HANDOFF_RUN)/model_sdc
+	@date +%s > $(HANDOFF_RUN)/started
+	cp $(BUILD)/final/$(TOP).gds $(HANDOFF)/
+	for file in $(SDC); do sed '/^ *set_driving_cell/d' $$file > $(HANDOFF_RUN)/model_sdc/$$(basename $$file); done
+	! grep -l set_driving_cell $(HANDOFF_RUN)/model_sdc/*.sdc
+	$(call view,$(LAYOUT) flow/views_abstract.tcl,abstract)
+	$(call view,$(LAYOUT) flow/views_netlist.tcl,netlist)
+	for corner in slow typical fast; do $(call view,VIEW_CORNER=$$corner $(LAYOUT) flow/views_timing.tcl,timing_$$corner); done
+	for mode in func shift; do $(call view,VIEW_MODE=$$mode $(LAYOUT) flow/views_sdc.tcl,sdc_$$mode); done
+	$(call view,$(LAYOUT) scripts/check_views.tcl,check_views)
+	for kind in logical physical; do $(call view,VIEW_NETLIST=$$kind $(LAYOUT) scripts/check_netlist.tcl,check_netlist_$$kind); done
+	@cat $(HANDOFF_RUN)/check_views.rpt
+	@echo "views took $$(( $$(date +%s) - $$(cat $(HANDOFF_RUN)/started) )) s" | tee $(HANDOFF_RUN)/time.txt
+	@touch $@

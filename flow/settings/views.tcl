@@ -1,0 +1,5 @@
+array set corner_tag {slow ss typical tt fast ff}
+set physical_only_cells {TAPCELL_* DECAP* FILLER*}
+# Load on every output port, the specification's, at which the figures of the models are read (fF)
+set port_load 4
+set supply_pin_layer M9
