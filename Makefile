@@ -128,3 +128,19 @@ $(HANDOFF_RUN)/done: $(BUILD)/final/$(TOP).gds $(VIEW_SCRIPTS) $(SDC)
 	@cat $(HANDOFF_RUN)/check_views.rpt
 	@echo "views took $$(( $$(date +%s) - $$(cat $(HANDOFF_RUN)/started) )) s" | tee $(HANDOFF_RUN)/time.txt
 	@touch $@
+
+# SIGN-OFF
+# Every stage of the flow (each defined by the stage template above) is run again, then the views,
+# the sign-off command and the project's own checks.
+SIGNOFF_STAGES := $(shell grep -o 'call stage,[a-z_0-9]*' Makefile | cut -d , -f 2)
+
+.PHONY: signoff check-skew
+signoff:
+	rm -f $(foreach stage,$(SIGNOFF_STAGES),$(BUILD)/$(stage)/done)
+	$(MAKE) --no-print-directory views
+	bash scripts/signoff.sh
+
+# Clock skew of each domain on the routed block, at the slow and the fast corner
+check-skew: $(BUILD)/finish/done
+	SKEW_CORNER=slow $(LAYOUT) scripts/check_skew.tcl
+	SKEW_CORNER=fast $(LAYOUT) scripts/check_skew.tcl

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Run by make signoff once the block and its views are built: the sign-off command, then the
+# project's own checks of what it doesn't measure. Every check runs; the run fails if any fails.
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+top=baskunchak_fec
+out=$build/signoff_checks
+mkdir -p "$out"
+passed=()
+failed=()
+
+step() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  local start=$(date +%s)
+  if "$@" > "$log" 2>&1; then
+    passed+=("$name")
+    echo "PASS $name ($(( $(date +%s) - start )) s)"
+  else
+    failed+=("$name")
+    echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $log:"
+    tail -15 "$log" | sed 's/^/    /'
+  fi
+}
+
+# The configuration reads the layout from build/, so only that build can be signed off.
+whole_signoff() {
+  if [ "$(realpath -m "$build")" != "$(realpath -m build)" ]; then
+    echo "the sign-off configuration reads build/, not $build"
+    return 1
+  fi
+  signoff run signoff/$top.toml > "$out/signoff_run.txt" 2>&1
+  local status=$?
+  cat "$out/signoff_run.txt"
+  # Only SIGNOFF PASS signs off; OPEN also exits 0.
+  [ $status -eq 0 ] && tail -1 "$out/signoff_run.txt" | grep -q '^SIGNOFF PASS'
+}
+
+routed_floorplan() {
+  CHECK_DB=$build/final/final.odb make --no-print-directory check-floorplan
+}
+
+routed_utilization() {
+  CHECK_DB=$build/final/final.odb CHECK_FINAL=1 make --no-print-directory check-utilization
+}
+
+# OWN CHECKS
+step scan_shift bash tools/scan_shift.sh --netlist "$build/final/$top.v"
+step four_state bash tools/xcheck.sh
+step rule_reports make --no-print-directory rule-reports
+step floorplan_placed make --no-print-directory check-floorplan
+step floorplan_routed routed_floorplan
+step utilization_placed make --no-print-directory check-utilization
+step utilization_routed routed_utilization
+step clock_skew make --no-print-directory check-skew
+
+# SIGN-OFF
+step signoff whole_signoff
+
+echo "passed: ${passed[*]:-none}"
+echo "failed: ${failed[*]:-none}"
+[ ${#failed[@]} -eq 0 ]
