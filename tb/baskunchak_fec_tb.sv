@@ -9,6 +9,7 @@ module baskunchak_fec_tb;
   localparam int WORKLOAD = 0;
   localparam int SHORT = 1;
   localparam int LIMIT = 2;
+  localparam int NOISE = 3;
   localparam int GARBAGE = -1;
 
   // ENTRY STATES
@@ -173,13 +174,19 @@ module baskunchak_fec_tb;
   logic [127:0] limit_record [MAX_CODEWORDS];
   logic [31:0]  limit_settings [4];
   logic [31:0]  limit_count [1];
-  int           set_size [3];
+  logic [63:0]  noise_lane [MAX_CODEWORDS * LANE_WORDS];
+  logic [63:0]  noise_payload [MAX_CODEWORDS * PAYLOAD_WORDS];
+  logic [127:0] noise_record [MAX_CODEWORDS];
+  logic [31:0]  noise_settings [4];
+  logic [31:0]  noise_count [1];
+  int           set_size [4];
 
   function automatic string set_name(int set);
     case (set)
       WORKLOAD: return "workload";
       SHORT:    return "short";
       LIMIT:    return "limit";
+      NOISE:    return "noise";
       default:  return "garbage";
     endcase
   endfunction
@@ -188,6 +195,7 @@ module baskunchak_fec_tb;
     case (set)
       WORKLOAD: return workload_lane[index * LANE_WORDS + word];
       SHORT:    return short_lane[index * LANE_WORDS + word];
+      NOISE:    return noise_lane[index * LANE_WORDS + word];
       default:  return limit_lane[index * LANE_WORDS + word];
     endcase
   endfunction
@@ -196,6 +204,7 @@ module baskunchak_fec_tb;
     case (set)
       WORKLOAD: return workload_payload[index * PAYLOAD_WORDS + word];
       SHORT:    return short_payload[index * PAYLOAD_WORDS + word];
+      NOISE:    return noise_payload[index * PAYLOAD_WORDS + word];
       default:  return limit_payload[index * PAYLOAD_WORDS + word];
     endcase
   endfunction
@@ -204,6 +213,7 @@ module baskunchak_fec_tb;
     case (set)
       WORKLOAD: return workload_record[index];
       SHORT:    return short_record[index];
+      NOISE:    return noise_record[index];
       default:  return limit_record[index];
     endcase
   endfunction
@@ -212,6 +222,7 @@ module baskunchak_fec_tb;
     case (set)
       WORKLOAD: return workload_settings[index];
       SHORT:    return short_settings[index];
+      NOISE:    return noise_settings[index];
       default:  return limit_settings[index];
     endcase
   endfunction
@@ -247,6 +258,15 @@ module baskunchak_fec_tb;
         $readmemh({folder, "/count.hex"}, short_count);
         count = int'(short_count[0]);
       end
+      NOISE: begin
+        noise_count[0] = '1;
+        foreach (noise_lane[i]) noise_lane[i] = EMPTY_WORD;
+        foreach (noise_payload[i]) noise_payload[i] = EMPTY_WORD;
+        foreach (noise_record[i]) noise_record[i] = {2{EMPTY_WORD}};
+        foreach (noise_settings[i]) noise_settings[i] = EMPTY_WORD[31:0];
+        $readmemh({folder, "/count.hex"}, noise_count);
+        count = int'(noise_count[0]);
+      end
       default: begin
         limit_count[0] = '1;
         foreach (limit_lane[i]) limit_lane[i] = EMPTY_WORD;
@@ -276,6 +296,12 @@ module baskunchak_fec_tb;
         $readmemh({folder, "/payload.hex"}, short_payload);
         $readmemh({folder, "/record.hex"}, short_record);
         $readmemh({folder, "/settings.hex"}, short_settings);
+      end
+      NOISE: begin
+        $readmemh({folder, "/lane.hex"}, noise_lane);
+        $readmemh({folder, "/payload.hex"}, noise_payload);
+        $readmemh({folder, "/record.hex"}, noise_record);
+        $readmemh({folder, "/settings.hex"}, noise_settings);
       end
       default: begin
         $readmemh({folder, "/lane.hex"}, limit_lane);
@@ -1869,6 +1895,16 @@ module baskunchak_fec_tb;
         fail($sformatf("histogram bin %0d returned %0d more counts than records", i, -histogram[i]));
     end
 
+    // RANDOM RECEIVED WORDS
+    // One iteration that flips nothing leaves about half the checks unsatisfied, so the residual
+    // count sees dense rows
+    write_settings(NOISE);
+    for (int i = 0; i < set_size[NOISE]; i++)
+      queue_codeword(NOISE, i);
+    wait_lane_empty();
+    wait_outputs(4.0 * SLOT_CYCLES * core_ns);
+    check_counters();
+
     // CORE RESET DURING A REGISTER WRITE
     first = new_request(WRITE_REQUEST, ADDR_CONTROL, 32'd7, 1'b1, 1'b1, 1'b0, 32'd0);
     queue_slot(1'b1, requests[first].word, first);
@@ -2140,6 +2176,7 @@ module baskunchak_fec_tb;
     load_set(WORKLOAD);
     load_set(SHORT);
     load_set(LIMIT);
+    load_set(NOISE);
     case (test_name)
       "workload":    watchdog_ns = 20000.0 + 4000.0 * set_size[WORKLOAD];
       "record_full": watchdog_ns = 800000.0;

@@ -4,7 +4,7 @@ package fec_bench_pkg;
   localparam int LANE_WORDS = 510;
   localparam int PAYLOAD_WORDS = 478;
   localparam int SLOT_CYCLES = 2500;
-  localparam int MAX_CODEWORDS = 64;
+  localparam int MAX_CODEWORDS = 128;
 
   // RECORD FIELDS
   localparam int SEQUENCE_LSB = 0;
