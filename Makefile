@@ -130,14 +130,14 @@ $(HANDOFF_RUN)/done: $(BUILD)/final/$(TOP).gds $(VIEW_SCRIPTS) $(SDC)
 	@touch $@
 
 # SIGN-OFF
-# Every stage of the flow (each defined by the stage template above) is run again, then the views,
-# the sign-off command and the project's own checks.
+# Every stage of the flow (each defined by the stage template above) is run again to the GDS; the
+# script then builds the views and runs the sign-off command and the project's own checks.
 SIGNOFF_STAGES := $(shell grep -o 'call stage,[a-z_0-9]*' Makefile | cut -d , -f 2)
 
 .PHONY: signoff check-skew
 signoff:
 	rm -f $(foreach stage,$(SIGNOFF_STAGES),$(BUILD)/$(stage)/done)
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory gds
 	bash scripts/signoff.sh
 
 # Clock skew of each domain on the routed block, at the slow and the fast corner

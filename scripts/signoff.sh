@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Run by make signoff once the block and its views are built: the sign-off command, then the
-# project's own checks of what it doesn't measure. Every check runs; the run fails if any fails.
+# Run by make signoff once the block is built: the hand-off views and their checks, the project's
+# own checks of what the sign-off command doesn't measure, then that command. Every check runs,
+# and the run fails if any of them fails.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -47,7 +48,8 @@ routed_utilization() {
   CHECK_DB=$build/final/final.odb CHECK_FINAL=1 make --no-print-directory check-utilization
 }
 
-# OWN CHECKS
+# VIEWS AND OWN CHECKS
+step views make --no-print-directory views
 step scan_shift bash tools/scan_shift.sh --netlist "$build/final/$top.v"
 step four_state bash tools/xcheck.sh
 step rule_reports make --no-print-directory rule-reports
