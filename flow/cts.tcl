@@ -40,9 +40,9 @@ proc tree_source {net} {
 }
 
 # MEMORY CLOCK PINS
-# The memories join the register tree after it is built, at the nearest leaf buffer grown from
-# their clock net (the port or a clock gate), so that they are clocked with the flops around them
-# and not by a tree of their own.
+# The memories join the register tree after it is built, beside the nearest leaf buffer grown
+# from their clock net (the port or a clock gate), so that they are clocked with the flops around
+# them and not by a tree of their own.
 set memory_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -64,29 +64,40 @@ foreach candidate [$block getInsts] {
   foreach load [[$output getNet] getITerms] {
     if {[[$load getMTerm] getName] eq "CLK" && [string match SDFH* [[[$load getInst] getMaster] getName]]} {
       lassign [$candidate getLocation] x y
-      lappend leaves [list [$output getNet] $x $y [tree_source [$output getNet]]]
+      lappend leaves [list $candidate $x $y [tree_source [$output getNet]]]
       break
     }
   }
 }
+
+# A memory's clock pin is a heavy load, so it gets a buffer of its own beside the nearest leaf,
+# driven from the leaf's input: it is then clocked with that leaf's flops without slowing their
+# clock edge.
 dict for {name root} $memory_clocks {
-  set pin [[$block findInst $name] findITerm clk]
-  lassign [[$block findInst $name] getLocation] mx my
+  set memory [$block findInst $name]
+  set pin [$memory findITerm clk]
   lassign [$pin getAvgXY] found x y
   set best ""
   set best_distance 1e12
   foreach leaf $leaves {
-    lassign $leaf net lx ly leaf_root
+    lassign $leaf buffer lx ly leaf_root
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$leaf_root eq $root && $distance < $best_distance} {
       set best_distance $distance
-      set best $net
+      set best $buffer
     }
   }
   if {$best eq ""} {
     error "no leaf buffer on $root found for the memory $name"
   }
-  $pin connect $best
+  set clock_net [odb::dbNet_create $block "${name}_clock"]
+  $clock_net setSigType CLOCK
+  set driver [odb::dbInst_create $block [$best getMaster] "${name}_clock_buffer"]
+  [$driver findITerm A] connect [[$best findITerm A] getNet]
+  [$driver findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  $driver setLocation {*}[$best getLocation]
+  $driver setPlacementStatus PLACED
 }
 
 # Port budgets now count from the mean arrival of the tree.
