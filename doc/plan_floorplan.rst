@@ -233,10 +233,12 @@ is held to 60 ps of skew, which leaves 20 ps of the 80 ps allowed in each domain
 The core clock enters at the middle of the south edge.
 
 The memories are clocked from the register tree. Their clock pins are taken off before the
-tree is built and then joined to the nearest leaf buffer grown from their own clock net (the
-core clock port, or the analyzer's clock gate for the histogram), so that they are clocked
-with the flops around them rather than by a tree of their own. After the tree the SDC is
-read again, so that the port budgets count from the mean arrival at the registers.
+tree is built. Each then gets a buffer of its own beside the nearest leaf buffer grown from its
+clock net (the core clock port, or the analyzer's clock gate for the histogram), driven from
+that leaf's input, so that it is clocked with the flops around it rather than by a tree of its
+own. Joined to the leaf itself, the memory's clock pin (25 fF) slowed that leaf's edge past
+60 ps at the typical corner. After the tree the SDC is read again, so that the port budgets
+count from the mean arrival at the registers.
 
 .. list-table::
    :header-rows: 1
