@@ -1553,6 +1553,19 @@ module baskunchak_fec_tb;
     wait_lane_empty();
     wait_outputs(4.0 * SLOT_CYCLES * core_ns);
     check_counters();
+
+    // A CODEWORD THAT STARTS DURING THE LANE RESET
+    // Its sof and first words are driven while the lane is in reset, so the words after the
+    // release belong to no codeword and are dropped without a framing error.
+    assert_lane_reset();
+    start_codeword_now(SHORT, slow);
+    repeat (6) @(posedge clk_lane);
+    #(lane_ns * 0.6);
+    release_lane_reset();
+    queue_codeword(SHORT, (slow + 1) % set_size[SHORT]);
+    wait_lane_empty();
+    wait_outputs(4.0 * SLOT_CYCLES * core_ns);
+    check_counters();
   endtask
 
   // The k-th bin that no codeword of the short and limit sets counts in
