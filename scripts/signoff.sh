@@ -28,12 +28,13 @@ step() {
 }
 
 # The configuration reads the layout from build/, so only that build can be signed off.
+# SIGNOFF_ARGS passes more options, such as --record for a run that renews runs/signoff.csv.
 whole_signoff() {
   if [ "$(realpath -m "$build")" != "$(realpath -m build)" ]; then
     echo "the sign-off configuration reads build/, not $build"
     return 1
   fi
-  signoff run signoff/$top.toml > "$out/signoff_run.txt" 2>&1
+  signoff run signoff/$top.toml ${SIGNOFF_ARGS:-} > "$out/signoff_run.txt" 2>&1
   local status=$?
   cat "$out/signoff_run.txt"
   # Only SIGNOFF PASS signs off; OPEN also exits 0.
