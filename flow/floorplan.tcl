@@ -64,6 +64,13 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set tap_estimate [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
 }
 
+# The outline is frozen with the RTL: the sizing above is reported, and the frozen core is used.
+set sized_width $core_width
+set sized_height $core_height
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+}
+
 set margin_x [expr {round($core_margin / $site_width) * $site_width}]
 set margin_y [expr {round($core_margin / $row_height) * $row_height}]
 set core_lx $margin_x
@@ -83,6 +90,7 @@ puts $report [format "layout growth          %10.1f %%" [expr {100 * $layout_gro
 puts $report [format "final cell estimate    %10.1f um2" $final_cell_area]
 puts $report [format "tap estimate           %10.1f um2" $tap_estimate]
 puts $report [format "macro area             %10.1f um2" $macro_area]
+puts $report [format "core sized             %10.3f x %.3f um" $sized_width $sized_height]
 puts $report [format "core                   %10.3f x %.3f um (%.1f um2)" $core_width $core_height [expr {$core_width * $core_height}]]
 puts $report [format "die                    %10.3f x %.3f um" [expr {$core_ux + $margin_x}] [expr {$core_uy + $margin_y}]]
 
