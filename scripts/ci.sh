@@ -43,7 +43,7 @@ xcheck_planted() {
 }
 
 signoff_function() {
-  local checks=lock,design,bench,mutants
+  local checks=lock,design,bench,coverage,mutants
   signoff run signoff/baskunchak_fec.toml --only "$checks" --out "$out/signoff_function"
 }
 

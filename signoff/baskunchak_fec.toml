@@ -120,3 +120,10 @@ scheme = "qualified"
 from = ["u_ring_node.u_core_side.response_data", "u_ring_node.u_core_side.response_error"]
 to = ["u_ring_node.response_value", "u_ring_node.response_type"]
 reason = "response held by the core side until the request falls, taken when the synchronized acknowledge is seen"
+
+# POWER
+# Bumps on a 40 um checkerboard over the block, each feeding its M9 strap at three points across
+# its pad (doc/plan.rst, Power feed)
+[power]
+sources.VDD = [["M9", 36.998, 14.0], ["M9", 36.998, 20.0], ["M9", 36.998, 26.0], ["M9", 36.998, 54.0], ["M9", 36.998, 60.0], ["M9", 36.998, 66.0], ["M9", 36.998, 94.0], ["M9", 36.998, 100.0], ["M9", 36.998, 106.0], ["M9", 36.998, 134.0], ["M9", 36.998, 140.0], ["M9", 36.998, 146.0], ["M9", 36.998, 174.0], ["M9", 36.998, 180.0], ["M9", 36.998, 186.0], ["M9", 76.998, 14.0], ["M9", 76.998, 20.0], ["M9", 76.998, 26.0], ["M9", 76.998, 54.0], ["M9", 76.998, 60.0], ["M9", 76.998, 66.0], ["M9", 76.998, 94.0], ["M9", 76.998, 100.0], ["M9", 76.998, 106.0], ["M9", 76.998, 134.0], ["M9", 76.998, 140.0], ["M9", 76.998, 146.0], ["M9", 76.998, 174.0], ["M9", 76.998, 180.0], ["M9", 76.998, 186.0], ["M9", 116.998, 14.0], ["M9", 116.998, 20.0], ["M9", 116.998, 26.0], ["M9", 116.998, 54.0], ["M9", 116.998, 60.0], ["M9", 116.998, 66.0], ["M9", 116.998, 94.0], ["M9", 116.998, 100.0], ["M9", 116.998, 106.0], ["M9", 116.998, 134.0], ["M9", 116.998, 140.0], ["M9", 116.998, 146.0], ["M9", 116.998, 174.0], ["M9", 116.998, 180.0], ["M9", 116.998, 186.0], ["M9", 156.998, 14.0], ["M9", 156.998, 20.0], ["M9", 156.998, 26.0], ["M9", 156.998, 54.0], ["M9", 156.998, 60.0], ["M9", 156.998, 66.0], ["M9", 156.998, 94.0], ["M9", 156.998, 100.0], ["M9", 156.998, 106.0], ["M9", 156.998, 134.0], ["M9", 156.998, 140.0], ["M9", 156.998, 146.0], ["M9", 156.998, 174.0], ["M9", 156.998, 180.0], ["M9", 156.998, 186.0], ["M9", 196.998, 14.0], ["M9", 196.998, 20.0], ["M9", 196.998, 26.0], ["M9", 196.998, 54.0], ["M9", 196.998, 60.0], ["M9", 196.998, 66.0], ["M9", 196.998, 94.0], ["M9", 196.998, 100.0], ["M9", 196.998, 106.0], ["M9", 196.998, 134.0], ["M9", 196.998, 140.0], ["M9", 196.998, 146.0], ["M9", 196.998, 174.0], ["M9", 196.998, 180.0], ["M9", 196.998, 186.0], ["M9", 236.998, 14.0], ["M9", 236.998, 20.0], ["M9", 236.998, 26.0], ["M9", 236.998, 54.0], ["M9", 236.998, 60.0], ["M9", 236.998, 66.0], ["M9", 236.998, 94.0], ["M9", 236.998, 100.0], ["M9", 236.998, 106.0], ["M9", 236.998, 134.0], ["M9", 236.998, 140.0], ["M9", 236.998, 146.0], ["M9", 236.998, 174.0], ["M9", 236.998, 180.0], ["M9", 236.998, 186.0]]
+sources.VSS = [["M9", 26.998, 34.0], ["M9", 26.998, 40.0], ["M9", 26.998, 46.0], ["M9", 26.998, 74.0], ["M9", 26.998, 80.0], ["M9", 26.998, 86.0], ["M9", 26.998, 114.0], ["M9", 26.998, 120.0], ["M9", 26.998, 126.0], ["M9", 26.998, 154.0], ["M9", 26.998, 160.0], ["M9", 26.998, 166.0], ["M9", 66.998, 34.0], ["M9", 66.998, 40.0], ["M9", 66.998, 46.0], ["M9", 66.998, 74.0], ["M9", 66.998, 80.0], ["M9", 66.998, 86.0], ["M9", 66.998, 114.0], ["M9", 66.998, 120.0], ["M9", 66.998, 126.0], ["M9", 66.998, 154.0], ["M9", 66.998, 160.0], ["M9", 66.998, 166.0], ["M9", 106.998, 34.0], ["M9", 106.998, 40.0], ["M9", 106.998, 46.0], ["M9", 106.998, 74.0], ["M9", 106.998, 80.0], ["M9", 106.998, 86.0], ["M9", 106.998, 114.0], ["M9", 106.998, 120.0], ["M9", 106.998, 126.0], ["M9", 106.998, 154.0], ["M9", 106.998, 160.0], ["M9", 106.998, 166.0], ["M9", 146.998, 34.0], ["M9", 146.998, 40.0], ["M9", 146.998, 46.0], ["M9", 146.998, 74.0], ["M9", 146.998, 80.0], ["M9", 146.998, 86.0], ["M9", 146.998, 114.0], ["M9", 146.998, 120.0], ["M9", 146.998, 126.0], ["M9", 146.998, 154.0], ["M9", 146.998, 160.0], ["M9", 146.998, 166.0], ["M9", 186.998, 34.0], ["M9", 186.998, 40.0], ["M9", 186.998, 46.0], ["M9", 186.998, 74.0], ["M9", 186.998, 80.0], ["M9", 186.998, 86.0], ["M9", 186.998, 114.0], ["M9", 186.998, 120.0], ["M9", 186.998, 126.0], ["M9", 186.998, 154.0], ["M9", 186.998, 160.0], ["M9", 186.998, 166.0], ["M9", 226.998, 34.0], ["M9", 226.998, 40.0], ["M9", 226.998, 46.0], ["M9", 226.998, 74.0], ["M9", 226.998, 80.0], ["M9", 226.998, 86.0], ["M9", 226.998, 114.0], ["M9", 226.998, 120.0], ["M9", 226.998, 126.0], ["M9", 226.998, 154.0], ["M9", 226.998, 160.0], ["M9", 226.998, 166.0]]
