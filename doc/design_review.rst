@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and worked
 from the requirements and the plan alone. Each row is a fault shown with a failing case,
 the fix now in the specification, and the test or run that covers it. The last column says
-whether that test or run exists and passes in the current tree.
+what that test or run showed in the current tree.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,7 @@ whether that test or run exists and passes in the current tree.
      - A finished working store waits in the done state until the drain is idle; the
        analyzer queues the engine figures of two codewords.
      - bench run ``test=workload`` (limit-bound codeword followed by a clean one)
-     - open
+     - passes (``test=workload``, sign-off bench)
    * - R2
      - Decode n+1 takes the store released as received bits by decode n as its working store.
        Iteration 1 would vote with ``d = y(n)`` against the syndrome of ``y(n+1)``.
@@ -32,13 +32,13 @@ whether that test or run exists and passes in the current tree.
      - Iteration 1 reads ``d`` from the received store and writes its decisions into the working
        store; after a reset the first decode takes the oldest free store.
      - bench, every codeword compared bit for bit with the model, the first after each reset included
-     - open
+     - passes (all twelve bench runs)
    * - R3
      - ``rec_ready`` through an input flop takes a record twice, or loses one when ``rec_ready`` drops.
      - high
      - ``rec_ready`` is the load enable of the output register, with a one-record prefetch register.
      - bench run with random ``rec_ready`` and a full record FIFO
-     - open
+     - passes (``test=record_full``)
    * - R4
      - With only the read rotator in the first cycle of the syndrome loop, the second cycle
        missed 1.176 ns at SS once skew was spent.
@@ -46,14 +46,14 @@ whether that test or run exists and passes in the current tree.
      - The pipeline register sits on the flip outputs: cycle 1 is ring read, read rotator and
        vote, cycle 2 is write rotator and XOR.
      - placed timing at SS, loop paths reported in runs/
-     - open
+     - met: read loop +113 ps and write loop +215 ps placed, +235 and +196 ps routed (runs/02)
    * - R5
      - A 10 to 15 um channel between the two macros of a store must carry at least 529 wires
        out of its mouth (117% of usable tracks at 10 um).
      - high
      - Channels of about 25 um; hold buffers and store multiplexers at the channel mouth.
      - global-route overflow and congestion map at placement, in runs/
-     - open
+     - met: no global-route overflow; channel mouths at 39 to 65% of their tracks
    * - R6
      - Clock gates closed while idle, with synchronous reset, leave gated state unreset; gate
        enables are random at power-up.
@@ -61,7 +61,7 @@ whether that test or run exists and passes in the current tree.
      - Every clock gate is enabled while its domain's synchronized reset is asserted; the ring
        node and the port flops run on free clocks.
      - four-state simulation (no control output unknown after reset); bench core reset while idle
-     - open
+     - passes (four-state check, ``test=idle_reset``)
    * - R7
      - In the initialization pass, column 254 writes block rows ``a[k] - 1`` in the cycle in which
        pair 0 of iteration 1 reads ``A ∪ B``; most full-rank offset sets overlap.
@@ -69,7 +69,7 @@ whether that test or run exists and passes in the current tree.
      - The offset search requires ``(A - 1) ∩ (A ∪ B) = ∅``; the model follows the hardware
        schedule exactly.
      - code-construction check (seen failing on a planted bad table); model against RTL in the bench
-     - open
+     - passes (code check; its self-test rejects the planted tables)
    * - R8
      - A second ring request arriving during the first one's handshake is lost or overwrites the
        held data; a short core reset during a handshake gives an error while the core still
@@ -79,7 +79,7 @@ whether that test or run exists and passes in the current tree.
        the core in reset gets an immediate error in its own slot; after a core reset the core
        takes a request only after seeing the request line low.
      - bench runs: back-to-back requests, core reset during a register write, pass-through while the core is in reset
-     - open
+     - passes (``test=ring``, ``test=ring_reset`` and the ring run at another period)
    * - R9
      - A core reset with the FIFO pointers apart restarts only the read side, so stale words are
        read as new; the histogram macro holds random counts after reset.
@@ -88,7 +88,7 @@ whether that test or run exists and passes in the current tree.
        only after seeing the synchronized write pointer at zero; a 256-cycle sweep clears the
        histogram, with ring accesses refused until it is done.
      - bench runs: each reset alone in mid-traffic, first access after each reset, histogram read after reset
-     - open
+     - passes (``test=lane_reset``, ``test=core_reset`` and their runs at other periods)
    * - R10
      - The cell and area estimate was low (55,000 to 60,000 cells at two columns a cycle), so
        the first outline would sit above 48% utilization.
@@ -96,4 +96,4 @@ whether that test or run exists and passes in the current tree.
      - The outline is sized from the synthesized count; the sizing parameter and the Chien
        width are set from the first synthesis.
      - first-synthesis cell count by unit in runs/; utilization measured on the placed block
-     - open
+     - met: counts in runs/01; routed utilization 47.5%

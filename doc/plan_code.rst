@@ -133,8 +133,15 @@ described in its ``README.rst``). It refuses to write them unless the workload h
 codeword that reaches the limit unconverged, a codeword whose BCH words carry three and two
 errors that are corrected, and one whose BCH word 0 fails alone.
 
+The workload also carries 96 codewords with three BCH errors in each word, spread so that
+every payload bit position is corrected several times, and BCH errors in the first and last
+bits of both words. The ``limit`` set is decoded at ``CONTROL`` 28 (taken as the maximum) with
+channel weights 0, 10, 0, 9 and then 0, and holds two codewords that run to the limit. The
+``noise`` set holds random received words decoded for one iteration at weight 15.
+
 With the default channel weights the decoder converges up to about 60 to 80 channel errors
-per codeword, which is a raw bit error rate near ``2 x 10^-3``. Its channel weight stays at 5 or
-more for the first nine iterations, so until then only bits with all five checks
-unsatisfied flip. The heavy workload codeword therefore has 80 errors. The model decodes one
+per codeword, which is a raw bit error rate near ``2 x 10^-3``. At two columns a cycle its
+channel weight stays at 5 or more for the first nine iterations, so until then only bits with
+all five checks unsatisfied flip, and the heavy workload codeword has 80 errors; at the built
+setting of one column a cycle it has 75. The model decodes one
 codeword in about 0.02 s when it is clean and 0.3 s when it runs 18 iterations.
