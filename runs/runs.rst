@@ -20,3 +20,43 @@ figure was not measured. The record of each run is the file named in the first c
      - DRC
      - cells
      - area (um2)
+   * - :doc:`01_first_synthesis`
+     - 2 columns, 64
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 59,807
+     - \-
+   * - :doc:`03_placement_and_loops`
+     - 1 column, 64 (5787cee)
+     - routed
+     - +0.073 placed, +0.140 routed
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 50,329
+     - 8,268
+   * - :doc:`02_first_signoff`
+     - 1 column, 64 (93ffe62)
+     - whole sign-off
+     - +0.131
+     - 0
+     - +0.004
+     - 0
+     - 0
+     - 50,329
+     - 8,268
+   * - :doc:`04_final_signoff`
+     - 1 column, 64 (fcdba6f)
+     - whole sign-off, GDS
+     - +0.148
+     - 0
+     - +0.0065
+     - 0
+     - 0
+     - 50,329
+     - 8,206
