@@ -7,8 +7,7 @@ eight threads. It wrote ``runs/signoff.csv``. Stage times: synthesis 12 s, floor
 rules and power grid 2 s, scan swap under 1 s, global placement 24 s, placement with repair
 19 s, clock trees 74 s, routing 101 s, finish 45 s, GDS merge about 1 minute, views 117 s;
 the sign-off command took the remaining 30 minutes. The global route at placement ended with
-no overflow, and the
-router ended with no violation.
+no overflow, and the router ended with no violation.
 
 ::
 
