@@ -37,7 +37,7 @@ Timing rests on the memories' typical-only views and is an estimate there.
 | reserved M6/M7 tracks, clock trunks on M5-M6, padding | 0, 0, 0 | 0, 0, 0 | final, rule reports |
 | static IR drop per rail | 2% | **VDD 2.43%**, VSS 1.88% (40 um bump checkerboard) | final, **open** |
 | DRC, LVS, router | clean | 0 judged markers, LVS and routing pass | final |
-| power at the workload | not limited | 57.5 mW (48 mW of it the memories' stated power) | final |
+| power at the workload | not limited | 57.5 mW, 48.1 mW of it in the memories (their Liberty and the specification's stated power) | final |
 | coverage | 90% lines and branches | 99.8% lines, 99.2% branches | final |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 95% | final |
 | scan | 16 chains, each in one domain | 16 chains shift clean in the netlist simulation | final, own check |
