@@ -98,13 +98,15 @@ one-column schedule) covers the following:
 - ``p(x)`` is primitive, and ``g(x) = m1 m3 m5`` has degree 42 with ``α`` to ``α^6`` among its roots.
 - An encoded codeword has a zero LDPC syndrome and zero BCH syndromes in both words.
 - Codewords with 0, 10 and 40 channel errors decode back to the sent information.
-- BCH corrects 1, 2 and 3 errors (20 patterns each, the end positions included) and flags a
-  chosen 4-error pattern.
+- BCH corrects 1, 2 and 3 errors (20 patterns each, the end positions included), and flags a
+  4-error pattern whose locator has a root inside the word, leaving that word unchanged.
 - The decoder agrees with a slow cycle-level model that moves an explicit ring and holds the
   flips in a register for one cycle, over three iterations at two settings.
 
 With ``--plant-fault one-cycle`` the decoder makes flips visible to the next step's reads, and
-the self-check must then fail; it does, at the setting with channel weight 1.
+the self-check must then fail; it does, at the setting with channel weight 1. With
+``--plant-fault correct-failed`` the BCH decoder inverts the roots of a failed word, and the
+self-check fails on the 4-error pattern.
 
 The decoder keeps the syndrome by block row rather than by ring position. A time slot is one
 cycle (a pair with ``COLS_PER_CYCLE = 2``, a column with 1, plus the idle cycle). Every slot
@@ -119,8 +121,8 @@ We took the following decisions where the specification leaves room:
 - After iteration ``L`` no further step runs. We added this sentence to the schedule.
 - A BCH word whose syndromes are not all zero while ``σ = 1`` (``S1 = S3 = 0``, ``S5 != 0``) fails.
   The failure rule previously let such a word pass uncorrected, and we added the case.
-- The BCH count of a word is the number of roots found, which is the number of bits inverted,
-  also when the word fails.
+- The BCH count of a word is the number of bits inverted: the number of roots for a word that
+  does not fail, and zero for a word that fails.
 - Corrections count the decisions that differ from the received bits over all 32,640 bits,
   parity included.
 - Flips count every inverted decision, so a bit that is flipped back counts twice.
@@ -131,7 +133,9 @@ Test cases
 ``model/make_cases.py`` writes the codeword libraries of the testbench (``tests/cases/``,
 described in its ``README.rst``). It refuses to write them unless the workload holds a
 codeword that reaches the limit unconverged, a codeword whose BCH words carry three and two
-errors that are corrected, and one whose BCH word 0 fails alone.
+errors that are corrected, and one whose BCH word 0 fails alone. Each failing BCH word of the
+workload is drawn so that its locator has a root inside the word, which a decoder that
+corrected failed words would invert.
 
 The workload also carries 96 codewords with three BCH errors in each word, spread so that
 every payload bit position is corrected several times, and BCH errors in the first and last

@@ -101,7 +101,9 @@ def gf2_poly_multiply(x, y):
 
 
 class BchCode:
-    def __init__(self):
+    def __init__(self, correct_failed=False):
+        # correct_failed inverts the roots of a failed word too, to show the self-check failing
+        self.correct_failed = correct_failed
         self.field = GaloisField()
         self.generator = 1
         for j in (1, 3, 5):
@@ -155,17 +157,28 @@ class BchCode:
         return np.nonzero(value == 0)[0]
 
     def decode(self, word):
-        """Corrected word, bits inverted (0..3), failure flag."""
+        """Corrected word, bits inverted (0..3), failure flag. A failed word is left unchanged."""
         s1, s3, s5 = self.syndromes(word)
+        corrected = np.array(word, dtype=np.uint8)
         if s1 == 0 and s3 == 0 and s5 == 0:
-            return np.array(word, dtype=np.uint8), 0, False
+            return corrected, 0, False
         sigma = self.locator(s1, s3, s5)
         degree = max([k for k, c in enumerate(sigma, start=1) if c] or [0])
         roots = self.chien(sigma)
-        corrected = np.array(word, dtype=np.uint8)
+        if degree == 0 or len(roots) != degree:
+            if self.correct_failed:
+                corrected[roots] ^= 1
+                return corrected, len(roots), True
+            return corrected, 0, True
         corrected[roots] ^= 1
-        fail = degree == 0 or len(roots) != degree
-        return corrected, len(roots), fail
+        return corrected, len(roots), False
+
+    def roots_found(self, word):
+        """Roots of the locator among the word's positions, whether or not the word fails."""
+        s1, s3, s5 = self.syndromes(word)
+        if s1 == 0 and s3 == 0 and s5 == 0:
+            return 0
+        return len(self.chien(self.locator(s1, s3, s5)))
 
 
 class LdpcCode:
@@ -236,10 +249,11 @@ def channel_weights(weight0, weight1, weight2):
 class Decoder:
     def __init__(self, table_path=DEFAULT_TABLE, cols_per_cycle=2, planted_fault=None):
         # planted_fault "one-cycle" lands flips before the next slot's reads, to show the
-        # self-check failing on a wrong schedule
+        # self-check failing on a wrong schedule; "correct-failed" inverts the roots of a failed
+        # BCH word
         self.planted_fault = planted_fault
         self.ldpc = LdpcCode(table_path)
-        self.bch = BchCode()
+        self.bch = BchCode(correct_failed=planted_fault == "correct-failed")
         self.cols_per_cycle = cols_per_cycle
         self.slots = []
         for columns in step_columns(cols_per_cycle):
@@ -495,11 +509,17 @@ def self_check(table_path, cols_per_cycle, seed, planted_fault=None):
                 break
         expect(np.array_equal(corrected, information[:BCH_LENGTH]) and count == errors and not fail,
                "BCH corrects %d error(s) in 20 patterns, end positions included" % errors)
-    word = information[:BCH_LENGTH].copy()
-    four = np.array([5, 1000, 7777, 15000])
-    word[four] ^= 1
-    _, count, fail = bch.decode(word)
-    expect(fail, "BCH flags the 4-error pattern %s (%d roots)" % (four.tolist(), count))
+    # Four errors whose locator fails with a root inside the shortened word
+    for trial in range(200):
+        word = information[:BCH_LENGTH].copy()
+        four = generator.choice(BCH_LENGTH, size=4, replace=False)
+        word[four] ^= 1
+        corrected, count, fail = bch.decode(word)
+        if fail and bch.roots_found(word) > 0:
+            break
+    expect(bch.roots_found(word) > 0 and fail and count == 0 and np.array_equal(corrected, word),
+           "BCH flags the 4-error pattern %s and leaves the word unchanged (%d roots found)"
+           % (sorted(four.tolist()), bch.roots_found(word)))
     expect(bch.locator(0, 0, 1) == (0, 0, 0),
            "S1 = S3 = 0 with S5 != 0 gives sigma = 1, which the failure rule flags")
 
@@ -516,9 +536,9 @@ def main():
     parser.add_argument("--table", default=str(DEFAULT_TABLE))
     parser.add_argument("--cols", type=int, choices=(1, 2), default=2)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--plant-fault", choices=("one-cycle",),
-                        help="decode with flips visible one cycle later instead of two; "
-                             "the self-check must then fail")
+    parser.add_argument("--plant-fault", choices=("one-cycle", "correct-failed"),
+                        help="decode with flips visible one cycle later instead of two, or "
+                             "correct failed BCH words; the self-check must then fail")
     arguments = parser.parse_args()
     if arguments.self_check:
         result = self_check(arguments.table, arguments.cols, arguments.seed, arguments.plant_fault)

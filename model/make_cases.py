@@ -142,9 +142,11 @@ def bch_errors(library, source, errors_word0, errors_word1, channel_errors, want
         for w, count in ((0, errors_word0), (1, errors_word1)):
             positions = generator.choice(model.BCH_LENGTH, size=count, replace=False)
             corrupted[w * model.BCH_LENGTH + positions] ^= 1
+        # A failing word is drawn with a root inside the word, which a decoder that corrected
+        # failed words would invert
         if want_fail:
-            _, _, fail = source.decoder.bch.decode(corrupted[:model.BCH_LENGTH])
-            if not fail:
+            word = corrupted[:model.BCH_LENGTH]
+            if not (source.decoder.bch.decode(word)[2] and source.decoder.bch.roots_found(word) > 0):
                 continue
         received = source.channel(corrupted, channel_errors)
         name = "bch %d+%d injected" % (errors_word0, errors_word1)
@@ -157,7 +159,7 @@ def bch_placed(library, source, name, positions, channel_errors, fail_words=()):
     """Errors injected at the given BCH word positions (word, bit) before LDPC encoding.
 
     A word named in fail_words gets its errors at random positions, redrawn until the model's
-    BCH decoder reports that word as failed.
+    BCH decoder reports that word as failed with a root inside the word.
     """
     information = source.information()
     for attempt in range(100):
@@ -168,8 +170,9 @@ def bch_placed(library, source, name, positions, channel_errors, fail_words=()):
         for w in fail_words:
             extra = generator.choice(model.BCH_LENGTH, size=4, replace=False)
             corrupted[w * model.BCH_LENGTH + extra] ^= 1
-        failed = [source.decoder.bch.decode(corrupted[w * model.BCH_LENGTH:(w + 1) * model.BCH_LENGTH])[2]
-                  for w in fail_words]
+        words = [corrupted[w * model.BCH_LENGTH:(w + 1) * model.BCH_LENGTH] for w in fail_words]
+        failed = [source.decoder.bch.decode(word)[2] and source.decoder.bch.roots_found(word) > 0
+                  for word in words]
         if not all(failed):
             continue
         received = source.channel(corrupted, channel_errors)

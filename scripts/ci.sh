@@ -52,6 +52,7 @@ step code_table python3 model/check_code.py
 step code_table_planted python3 model/check_code.py --self-test
 step model_self_check python3 model/fec_model.py --self-check
 step model_planted python3 model/fec_model.py --self-check --plant-fault one-cycle
+step model_planted_bch python3 model/fec_model.py --self-check --plant-fault correct-failed
 step cases_regenerated regenerate_cases
 
 # FUNCTION
