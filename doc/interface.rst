@@ -192,7 +192,8 @@ Payload
 
 Each decoded codeword gives 478 words with ``pay_valid`` high, with ``CHIEN_WIDTH = 64``
 in consecutive cycles and with 32 in every other cycle. ``pay_sof`` marks the first and ``pay_eof``
-the last; ``pay_fail`` is valid with ``pay_eof``. Codewords come out in the order they were
+the last; ``pay_fail`` is valid with ``pay_eof``. A BCH word that fails is output as the LDPC
+decoder left it, with no bit inverted. Codewords come out in the order they were
 committed. When ``pay_valid`` is low, the other payload outputs are zero.
 
 Records
@@ -230,10 +231,10 @@ dropped at a full FIFO.
      - decided bits that differ from the received bits
    * - 71:70
      - bch0 count
-     - bits corrected in BCH word 0
+     - bits corrected in BCH word 0 (zero when it fails)
    * - 73:72
      - bch1 count
-     - bits corrected in BCH word 1
+     - bits corrected in BCH word 1 (zero when it fails)
    * - 74
      - bch0 fail
      - BCH word 0 was uncorrectable
