@@ -18,7 +18,7 @@ include tools/flow.mk
 S = flow/settings
 SDC = $(wildcard constraints/*.sdc)
 
-.PHONY: all synth floorplan rules pdn scan global_place place cts route finish gds rule-reports picture ci-flow check-floorplan check-utilization equivalence early FORCE
+.PHONY: all synth floorplan rules pdn scan global_place place cts route eco finish gds rule-reports picture ci-flow check-floorplan check-utilization equivalence early FORCE
 all: gds
 
 # STAGES
@@ -49,8 +49,9 @@ $(eval $(call stage,pdn,flow/pdn.tcl $(S)/common.tcl $(S)/rules.tcl $(S)/pdn.tcl
 $(eval $(call stage,scan,flow/scan_swap.tcl $(S)/common.tcl $(S)/scan.tcl $(BUILD)/pdn/pdn.odb,pdn,$(LAYOUT) flow/scan_swap.tcl))
 $(eval $(call stage,global_place,flow/global_place.tcl $(S)/common.tcl $(S)/scan.tcl $(S)/place.tcl $(SDC) $(BUILD)/scan/scan.odb $(BUILD)/rules/padding.tcl,scan,$(LAYOUT) flow/global_place.tcl))
 $(eval $(call stage,cts,flow/cts.tcl $(S)/common.tcl $(S)/place.tcl $(S)/cts.tcl tools/hooks.tcl $(SDC) $(BUILD)/place/place.odb $(BUILD)/rules/padding.tcl,place,$(LAYOUT) flow/cts.tcl))
-$(eval $(call stage,route,flow/route.tcl $(S)/common.tcl $(S)/place.tcl $(S)/cts.tcl $(SDC) $(BUILD)/cts/cts.odb $(BUILD)/rules/padding.tcl $(BUILD)/rules/clock_layers.tcl,cts,$(LAYOUT) flow/route.tcl))
-$(eval $(call stage,finish,flow/finish.tcl $(S)/common.tcl $(S)/finish.tcl $(S)/place.tcl $(SDC) $(BUILD)/route/route.odb,route,$(LAYOUT) flow/finish.tcl))
+$(eval $(call stage,route,flow/route.tcl flow/clock_trunks.tcl $(S)/common.tcl $(S)/place.tcl $(S)/cts.tcl $(SDC) $(BUILD)/cts/cts.odb $(BUILD)/rules/padding.tcl $(BUILD)/rules/clock_layers.tcl,cts,$(LAYOUT) flow/route.tcl))
+$(eval $(call stage,eco,flow/eco.tcl flow/clock_trunks.tcl $(S)/common.tcl $(S)/place.tcl $(S)/cts.tcl $(SDC) $(BUILD)/route/route.odb $(BUILD)/rules/padding.tcl $(BUILD)/rules/clock_layers.tcl,route,$(LAYOUT) flow/eco.tcl))
+$(eval $(call stage,finish,flow/finish.tcl $(S)/common.tcl $(S)/finish.tcl $(S)/place.tcl $(SDC) $(BUILD)/eco/eco.odb,eco,$(LAYOUT) flow/finish.tcl))
 $(eval $(call stage,place,flow/place.tcl flow/channel_report.tcl $(S)/common.tcl $(S)/floorplan.tcl $(S)/place.tcl $(SDC) $(BUILD)/global_place/global_place.odb $(BUILD)/rules/padding.tcl,global_place,$(LAYOUT) flow/place.tcl))
 
 FORCE:
@@ -77,10 +78,10 @@ picture: $(BUILD)/place/done
 
 # CHECKS
 # The three manufacturability rules on the routed block, each to read zero
-rule-reports: $(BUILD)/route/done
-	RULES_STAGE=route $(LAYOUT) flow/rule_reports.tcl > $(BUILD)/route/rule_reports.log 2>&1
-	@tail -1 $(BUILD)/route/rule_reports.log
-	@for report in $(BUILD)/route/rule_*.rpt; do grep -q "^violations 0$$" $$report || { echo "$$report"; exit 1; }; done
+rule-reports: $(BUILD)/eco/done
+	RULES_STAGE=eco $(LAYOUT) flow/rule_reports.tcl > $(BUILD)/eco/rule_reports.log 2>&1
+	@tail -1 $(BUILD)/eco/rule_reports.log
+	@for report in $(BUILD)/eco/rule_*.rpt; do grep -q "^violations 0$$" $$report || { echo "$$report"; exit 1; }; done
 
 check-floorplan: $(BUILD)/global_place/done
 	$(LAYOUT) scripts/check_floorplan.tcl

@@ -261,9 +261,12 @@ count from the mean arrival at the registers.
      - 0.9 ps
 
 The memories need 50 ps of hold at every corner on each input. Hold is repaired at the slow
-and the fast corner with 5 ps in hand after the tree, after global routing, and once more on
-the extracted wires after detailed routing, where the last run found one endpoint short of
-hold that the global route's estimate had met. The delay cells (HB1 to HB4), which are
+and the fast corner with 5 ps in hand after the tree and after global routing. The routed
+block then goes through an ECO stage (``flow/eco.tcl``) on its extracted wires: setup, hold,
+slew, capacitance and fanout are repaired, the nets of new, resized and moved cells are routed
+again, and the violations before and after are written to ``build/eco``. On the frozen RTL's
+layout the ECO found one endpoint 4.7 ps from hold against the 5 ps kept in hand, which the
+global route's estimate had met, and left 7.3 ps after 118 delay cells. The delay cells (HB1 to HB4), which are
 barred everywhere else with the other sub-unit cells, are allowed in hold repair, and slews
 are repaired after it with 10% of the limit kept free, since these cells drive weakly. With
 them hold repair after the tree added 2,363 cells; plain buffers had added 7,673 at the

@@ -4,7 +4,7 @@ source flow/settings/place.tcl
 set out_dir $build/final
 file mkdir $out_dir
 
-read_db $build/route/route.odb
+read_db $build/eco/eco.odb
 
 # FILL
 filler_placement $fill_cells

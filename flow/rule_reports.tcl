@@ -1,6 +1,6 @@
 source flow/settings/common.tcl
 source flow/settings/rules.tcl
-set stage [expr {[info exists ::env(RULES_STAGE)] ? $::env(RULES_STAGE) : "route"}]
+set stage [expr {[info exists ::env(RULES_STAGE)] ? $::env(RULES_STAGE) : "eco"}]
 set out_dir $build/$stage
 read_db $out_dir/$stage.odb
 set tech [[ord::get_db] getTech]
