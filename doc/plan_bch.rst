@@ -4,8 +4,10 @@ BCH decoder microarchitecture
 The BCH decoder (``bch_decoder``) takes the oldest done store, reads it twice and streams the
 478 corrected payload words. Pass 1 computes the syndromes of both BCH words, one payload
 word a cycle. A small sequential solver turns each word's syndromes into its error locator.
-Pass 2 reads the words again and corrects them through a Chien search of ``CHIEN_WIDTH``
-positions a cycle. Only one drain runs at a time.
+The root search then runs a Chien search of ``CHIEN_WIDTH`` positions a cycle over both words
+without reading the store, and counts each word's roots to decide whether it failed. Pass 2
+reads the words again and corrects those that did not fail through the same Chien search.
+Only one drain runs at a time.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +23,8 @@ positions a cycle. Only one drain runs at a time.
    * - ``gf_multiply``
      - GF(2^14) multiplier
    * - ``chien_search``
-     - locator evaluation at ``CHIEN_WIDTH`` bit positions a cycle, error mask
+     - locator evaluation at ``CHIEN_WIDTH`` bit positions a cycle, error mask, in the root search
+       and in pass 2
    * - ``payload_output``
      - correction, root counts, failure flags and the payload port flops
    * - ``bch_pkg``
@@ -53,22 +56,33 @@ Cycle 0 is the cycle with ``drain_start`` high. The figures below were measured 
    * - syndromes of word 1, locator of word 1
      - 483, 512
      - 483, 512
+   * - first step of the root search
+     - 513
+     - 513
+   * - count and failure flag of word 0
+     - 757
+     - 996
    * - first read of pass 2
-     - 514
-     - 515
-   * - ``pay_sof``
-     - 519
-     - 520
-   * - last read of pass 2
-     - 991
-     - 1,469
-   * - ``pay_eof``, ``bch_valid`` and ``drain_done``
+     - 992
+     - 1,471
+   * - count and failure flag of word 1
      - 996
      - 1,474
+   * - ``pay_sof``
+     - 997
+     - 1,476
+   * - last read of pass 2
+     - 1,469
+     - 2,425
+   * - ``pay_eof``, ``bch_valid`` and ``drain_done``
+     - 1,474
+     - 2,430
 
-The drain therefore holds its store for 997 cycles at a width of 64 and 1,475 at 32. Word 0 is
-solved while pass 1 still reads word 1, so only word 1's solver time (29 cycles) lies between
-the passes.
+The drain therefore holds its store for 1,475 cycles at a width of 64 and 2,431 at 32. With the
+two cycles to the next ``drain_start``, a drain every 2,433 cycles still fits the 2,500-cycle slot
+at a width of 32. Word 0 is solved while pass 1 still reads word 1, so only word 1's solver time
+(29 cycles) lies between pass 1 and the search. Pass 2 starts in the cycle after the last search
+step, because word 1's flag is needed only from payload word 239 on.
 
 Store reads
 ~~~~~~~~~~~
@@ -81,6 +95,8 @@ reads rows 0 to 119. Words 478 and 479 of row 119 are LDPC parity and are ignore
 - Pass 1 reads one word a cycle. Pass 2 reads one word every ``64 / CHIEN_WIDTH`` cycles, in the
   last cycle of the word's search, so that the word and its error mask reach the correction
   stage together.
+- The root search makes the steps of pass 2 without the reads. Its steps go down the read
+  pipeline with a flag of their own, and the word register keeps its data.
 - The selected word is registered (the word register) before any logic uses it.
 
 Syndromes
@@ -122,7 +138,8 @@ For the chunk of ``CHIEN_WIDTH`` bits that starts at word bit ``n``, the terms
 ``σ0 + T1 α^p + T2 α^(2p) + T3 α^(3p) = 0``
 
 and the terms move to the next chunk by ``T_k <- T_k α^(k CHIEN_WIDTH)``. At the first chunk of
-each BCH word they are loaded from the solver.
+each BCH word they are loaded from the solver. The root search and pass 2 run the same steps,
+so every word is searched twice.
 
 We split the positions into groups of four, ``p = 4g + i``:
 
@@ -136,46 +153,60 @@ By a count of the matrices' ones, this takes about half the XOR gates of evaluat
 position straight from the terms. It registers 672 bits at a width of 64 (336 at 32), against
 896 (448) for a registered sum at every position.
 
-Pipeline of a pass 2 step (cycle ``c`` is the sequencer's step):
+Pipeline of a step (cycle ``c`` is the sequencer's step; the data columns apply to the last chunk
+of a word):
 
 .. list-table::
    :header-rows: 1
 
    * - cycle
      - Chien search
-     - data
+     - root search
+     - pass 2
    * - ``c + 1``
      - load or advance strobe in flops
-     - ``q_read`` (last chunk of a word)
+     - step flag
+     - ``q_read``
    * - ``c + 2``
      - terms of the chunk
      - \-
+     - \-
    * - ``c + 3``
      - group terms
+     - \-
      - row on ``q_data``
    * - ``c + 4``
      - error mask
+     - step flags in the word register
      - word register
    * - ``c + 5``
      - \-
-     - corrected word and root count
+     - root count
+     - corrected word
    * - ``c + 6``
      - \-
-     - payload port, counts, failure flags
+     - counts, failure flags
+     - payload port
 
 Payload and results
 ~~~~~~~~~~~~~~~~~~~
 
-The correction stage XORs the word with its error mask and counts the mask's ones. A BCH word
-has at most three roots, because the scaled locator is a nonzero polynomial of degree at most
-three and the 15,296 positions are distinct field elements. The count is therefore taken as
-the mask's parity and a two-or-more flag, and the per-word counts of 2 bits never overflow.
+The root search counts the ones of each error mask. A BCH word has at most three roots,
+because the scaled locator is a nonzero polynomial of degree at most three and the 15,296
+positions are distinct field elements. The count is therefore taken as the mask's parity and
+a two-or-more flag, and the per-word counts of 2 bits never overflow.
 
 A word fails when its syndromes are not all zero and either its locator has degree zero or
-the roots found differ from the degree. The flags are taken with the last payload word, so
-``pay_fail`` includes roots found in word 477. ``bch_valid`` and ``drain_done`` come in the cycle of
-``pay_eof``, five cycles after the last read. ``bch_corrections`` and ``bch_fail`` are flops that hold
-their values until the next ``drain_start``. The decoder samples ``drain_ready`` again from the
+the roots found differ from the degree. The failure flag is set with the word's last search
+step, and the count of a failed word is cleared in the same cycle. Pass 2 XORs a payload word
+with its error mask only when its BCH word has not failed, so a failed word leaves the decoder
+unchanged. The mask is gated after its flops, which keeps the gate out of the search's
+zero-test path.
+
+``pay_fail`` is the OR of the two flags on the last payload word. ``bch_valid`` and ``drain_done``
+come in the cycle of ``pay_eof``, five cycles after the last read. ``bch_corrections`` and
+``bch_fail`` are the count and flag flops. They are cleared by ``drain_start``, are final once the
+search has ended and hold their values until the next ``drain_start``. The decoder samples ``drain_ready`` again from the
 cycle after ``drain_done``, so the next ``drain_start`` comes two cycles after ``drain_done`` at the
 earliest.
 

@@ -1,4 +1,4 @@
-// BCH decoder of the drain: two reads of the done store, locators, Chien search and payload.
+// BCH decoder of the drain: two reads of the done store, locators, root search and payload.
 module bch_decoder #(
   parameter int CHIEN_WIDTH = 64
 ) (
@@ -41,6 +41,7 @@ module bch_decoder #(
     IDLE,
     PASS1,
     SOLVE,
+    SEARCH,
     PASS2,
     FLUSH
   } drain_state;
@@ -59,14 +60,17 @@ module bch_decoder #(
   );
 
   // SEQUENCER
-  // Pass 1 reads one payload word a cycle. Pass 2 spends CHUNKS cycles on each word and reads it
-  // in its last chunk, so that the word register and the error mask fill in the same cycle.
+  // Pass 1 reads one payload word a cycle. The root search and pass 2 spend CHUNKS cycles on each
+  // word. Pass 2 reads the word in its last chunk, so that the word register and the error mask
+  // fill in the same cycle. The search makes the same steps without reading the store.
   logic [8:0]            word_count;
   logic [CHUNK_BITS-1:0] chunk;
   logic                  chunk_last;
   logic                  word_first;
   logic                  word_last;
   logic                  word_half;
+  logic                  chien_pass;
+  logic                  issue_step;
   logic                  issue_read;
   logic                  chien_load;
   logic [1:0]            solved;
@@ -76,8 +80,10 @@ module bch_decoder #(
   assign word_first = (word_count == 9'd0) || (word_count == SECOND_BCH_FIRST);
   assign word_last = (word_count == FIRST_BCH_LAST) || (word_count == PAYLOAD_LAST);
   assign word_half = word_count >= SECOND_BCH_FIRST;
-  assign issue_read = (state == PASS1) || (state == PASS2 && chunk_last);
-  assign chien_load = (state == PASS2) && (chunk == '0) && word_first;
+  assign chien_pass = (state == SEARCH) || (state == PASS2);
+  assign issue_step = (state == PASS1) || (chien_pass && chunk_last);
+  assign issue_read = issue_step && (state != SEARCH);
+  assign chien_load = chien_pass && (chunk == '0) && word_first;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -107,7 +113,17 @@ module bch_decoder #(
         end
         SOLVE: begin
           if (solved == 2'b11) begin
-            state <= PASS2;
+            state <= SEARCH;
+          end
+        end
+        SEARCH: begin
+          chunk <= chunk_last ? '0 : chunk + CHUNK_BITS'(1);
+          if (chunk_last) begin
+            word_count <= word_count + 9'd1;
+            if (word_count == PAYLOAD_LAST) begin
+              state <= PASS2;
+              word_count <= '0;
+            end
           end
         end
         PASS2: begin
@@ -129,8 +145,11 @@ module bch_decoder #(
   end
 
   // READ REQUESTS
-  // Row r holds payload words 4r to 4r + 3.
+  // Row r holds payload words 4r to 4r + 3. A search step goes down the read pipeline as a
+  // step without a read.
+  logic       step_valid;
   logic       request_pass2;
+  logic       request_search;
   logic [1:0] request_quarter;
   logic       request_first;
   logic       request_last;
@@ -141,14 +160,16 @@ module bch_decoder #(
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
+      step_valid <= 1'b0;
       q_read <= 1'b0;
       q_row <= '0;
       chien_step_load <= 1'b0;
       chien_step_advance <= 1'b0;
     end else begin
+      step_valid <= issue_step;
       q_read <= issue_read;
       chien_step_load <= chien_load;
-      chien_step_advance <= (state == PASS2) && !chien_load;
+      chien_step_advance <= chien_pass && !chien_load;
       if (issue_read) begin
         q_row <= word_count[8:2];
       end
@@ -156,9 +177,10 @@ module bch_decoder #(
   end
 
   always_ff @(posedge gated_clk) begin
-    if (issue_read) begin
+    if (issue_step) begin
       request_quarter <= word_count[1:0];
       request_pass2 <= state == PASS2;
+      request_search <= state == SEARCH;
       request_first <= word_first;
       request_last <= word_last;
       request_half <= word_half;
@@ -171,6 +193,7 @@ module bch_decoder #(
   // READ PIPELINE
   logic       fetch_valid [2];
   logic       fetch_pass2 [2];
+  logic       fetch_search [2];
   logic [1:0] fetch_quarter [2];
   logic       fetch_first [2];
   logic       fetch_last [2];
@@ -181,18 +204,20 @@ module bch_decoder #(
       fetch_valid[0] <= 1'b0;
       fetch_valid[1] <= 1'b0;
     end else begin
-      fetch_valid[0] <= q_read;
+      fetch_valid[0] <= step_valid;
       fetch_valid[1] <= fetch_valid[0];
     end
   end
 
   always_ff @(posedge gated_clk) begin
     fetch_pass2[0] <= request_pass2;
+    fetch_search[0] <= request_search;
     fetch_quarter[0] <= request_quarter;
     fetch_first[0] <= request_first;
     fetch_last[0] <= request_last;
     fetch_half[0] <= request_half;
     fetch_pass2[1] <= fetch_pass2[0];
+    fetch_search[1] <= fetch_search[0];
     fetch_quarter[1] <= fetch_quarter[0];
     fetch_first[1] <= fetch_first[0];
     fetch_last[1] <= fetch_last[0];
@@ -202,6 +227,7 @@ module bch_decoder #(
   // WORD REGISTER
   logic        word_valid;
   logic        word_pass2;
+  logic        word_search;
   logic        word_is_first;
   logic        word_is_last;
   logic        word_in_half;
@@ -216,9 +242,12 @@ module bch_decoder #(
   end
 
   always_ff @(posedge gated_clk) begin
-    if (fetch_valid[1]) begin
+    if (fetch_valid[1] && !fetch_search[1]) begin
       word_data <= q_data[64*fetch_quarter[1] +: 64];
+    end
+    if (fetch_valid[1]) begin
       word_pass2 <= fetch_pass2[1];
+      word_search <= fetch_search[1];
       word_is_first <= fetch_first[1];
       word_is_last <= fetch_last[1];
       word_in_half <= fetch_half[1];
@@ -233,7 +262,7 @@ module bch_decoder #(
   bch_syndrome u_syndrome (
     .clk            (gated_clk),
     .reset          (reset),
-    .word_valid     (word_valid & ~word_pass2),
+    .word_valid     (word_valid & ~word_pass2 & ~word_search),
     .word_first     (word_is_first),
     .word_last      (word_is_last),
     .word_half      (word_in_half),
@@ -284,6 +313,7 @@ module bch_decoder #(
     .reset            (reset),
     .clear            (drain_start),
     .word_valid       (word_valid & word_pass2),
+    .search_valid     (word_valid & word_search),
     .word_first       (word_is_first),
     .word_last        (word_is_last),
     .word_half        (word_in_half),

@@ -5,6 +5,7 @@ module payload_output (
   input  logic            reset,
   input  logic            clear,
   input  logic            word_valid,
+  input  logic            search_valid,
   input  logic            word_first,
   input  logic            word_last,
   input  logic            word_half,
@@ -39,13 +40,76 @@ module payload_output (
     return {several[0], ^mask};
   endfunction
 
+  // ROOTS OF A SEARCH STEP
+  logic       counted_valid;
+  logic       counted_last;
+  logic       counted_half;
+  logic [1:0] counted_roots;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      counted_valid <= 1'b0;
+    end else begin
+      counted_valid <= search_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (search_valid) begin
+      counted_last <= word_last;
+      counted_half <= word_half;
+      counted_roots <= root_count(error_mask);
+    end
+  end
+
+  // COUNTS AND FAILURE
+  // A word fails when its syndromes are not zero and the roots found differ from the degree of
+  // the locator, or the locator has degree zero. The search settles both flags long before pass 2
+  // needs them, and a failed word's count is cleared.
+  logic [1:0][1:0] count;
+  logic [1:0][1:0] count_next;
+  logic [1:0]      failing;
+  logic [1:0]      failed;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      count_next[h] = count[h];
+      if (counted_valid && counted_half == h[0]) begin
+        count_next[h] = count[h] + counted_roots;
+      end
+      failing[h] = syndrome_nonzero[h] & (count_next[h] != locator_degree[h] || locator_degree[h] == 2'd0);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset || clear) begin
+      count <= '0;
+      failed <= 2'b00;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        count[h] <= count_next[h];
+        if (counted_valid && counted_last && counted_half == h[0]) begin
+          failed[h] <= failing[h];
+          if (failing[h]) begin
+            count[h] <= 2'd0;
+          end
+        end
+      end
+    end
+  end
+
+  assign bch_corrections = count;
+  assign bch_fail = failed;
+
   // CORRECTION
+  // A failed word leaves unchanged.
   logic        corrected_valid;
   logic        corrected_sof;
   logic        corrected_eof;
-  logic        corrected_half;
   logic [63:0] corrected_data;
-  logic [1:0]  corrected_roots;
+  logic        correct_word;
+
+  assign correct_word = ~failed[word_half];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -61,30 +125,11 @@ module payload_output (
 
   always_ff @(posedge gated_clk) begin
     if (word_valid) begin
-      corrected_half <= word_half;
-      corrected_data <= word_data ^ error_mask;
-      corrected_roots <= root_count(error_mask);
+      corrected_data <= word_data ^ (error_mask & {64{correct_word}});
     end
   end
 
   assign last_word = corrected_eof;
-
-  // COUNTS AND FAILURE
-  // A word fails when its syndromes are not zero and the roots found differ from the degree of
-  // the locator, or the locator has degree zero.
-  logic [1:0][1:0] count;
-  logic [1:0][1:0] count_next;
-  logic [1:0]      failing;
-
-  always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      count_next[h] = count[h];
-      if (corrected_valid && corrected_half == h[0]) begin
-        count_next[h] = count[h] + corrected_roots;
-      end
-      failing[h] = syndrome_nonzero[h] & (count_next[h] != locator_degree[h] || locator_degree[h] == 2'd0);
-    end
-  end
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -93,24 +138,6 @@ module payload_output (
       bch_valid <= corrected_eof;
     end
   end
-
-  always_ff @(posedge gated_clk) begin
-    if (reset || clear) begin
-      count <= '0;
-    end else begin
-      count <= count_next;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      bch_fail <= 2'b00;
-    end else if (corrected_eof) begin
-      bch_fail <= failing;
-    end
-  end
-
-  assign bch_corrections = count;
 
   // PAYLOAD PORT
   // These flops run on the free clock, so that the port is driven to zero whatever the gate.
@@ -125,7 +152,7 @@ module payload_output (
       pay_valid <= corrected_valid;
       pay_sof <= corrected_sof;
       pay_eof <= corrected_eof;
-      pay_fail <= corrected_eof & (|failing);
+      pay_fail <= corrected_eof & (|failed);
       pay_data <= corrected_valid ? corrected_data : '0;
     end
   end
