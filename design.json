@@ -97,7 +97,12 @@
       "+test=drops",
       "+test=core_reset +seed=2 +lane_ns=6.1 +ring_ns=12.9",
       "+test=ring +seed=3 +ring_ns=7.3",
-      "+test=lane_reset +seed=4 +lane_ns=5.2"
+      "+test=lane_reset +seed=4 +lane_ns=5.2",
+      "+test=ring_core_reset",
+      "+test=ring_core_reset +seed=5 +ring_ns=7.3",
+      "+test=lane_core_reset",
+      "+test=cut_records",
+      "+test=drop_records"
     ]
   },
   "spec": "doc/plan.rst",

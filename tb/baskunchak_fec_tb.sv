@@ -138,11 +138,17 @@ module baskunchak_fec_tb;
     end
   end
 
+  // The lane clock stops low after the cycle in progress while lane_clock_held is set
+  bit      lane_clock_held = 1'b0;
+  realtime lane_rise_time = -1.0e9;
+
   initial begin
     wait (clocks_on);
     #0.211;
     forever begin
+      wait (!lane_clock_held);
       #(low_half(lane_ns)) clk_lane = 1'b1;
+      lane_rise_time = $realtime;
       #(high_half(lane_ns)) clk_lane = 1'b0;
     end
   end
@@ -546,6 +552,10 @@ module baskunchak_fec_tb;
   int     latency_minimum = 0;
   int     latency_maximum = -1;
 
+  // Every record taken, with the index of the codeword that the scoreboard matched it to
+  logic [127:0] record_log [$];
+  int           record_log_entry [$];
+
   function automatic logic [127:0] expected_record(int i, bit dropped_flag, logic [127:0] actual);
     logic [127:0] record;
     bit framing;
@@ -752,6 +762,8 @@ module baskunchak_fec_tb;
     end
     if (entries[record_head].state == PENDING)
       entries[record_head].state = PRESENT;
+    record_log.push_back(data);
+    record_log_entry.push_back(record_head);
     dropped_flag = 1'b0;
     if (flexible && record_head > 0 && entries[record_head - 1].epoch == entries[record_head].epoch &&
         (entries[record_head - 1].state == DROPPED ||
@@ -778,6 +790,7 @@ module baskunchak_fec_tb;
   int           ready_percent = 100;
   bit           core_checking = 1'b0;
   int           core_reset_cycles = 0;
+  int           assert_cycles = 1000000;  // core cycles since rst_core_n was last asserted
   int           core_reset_count = 0;
   int           seen_reset_count = 0;
   bit           record_waiting = 1'b0;
@@ -788,6 +801,7 @@ module baskunchak_fec_tb;
     bit ready;
     bit stable;
     core_cycle++;
+    assert_cycles++;
     if (!rst_core_n)
       core_reset_cycles++;
     else
@@ -795,7 +809,8 @@ module baskunchak_fec_tb;
     ready = $urandom_range(99) < ready_percent;
     rec_ready = ready;
     if (core_checking) begin
-      if (core_reset_cycles == CORE_GRACE + 1)
+      // A reset of four cycles has ended by then, so its flush is counted from the assertion
+      if (assert_cycles == CORE_GRACE + 1)
         flush_epoch();
 
       // PAYLOAD
@@ -838,6 +853,7 @@ module baskunchak_fec_tb;
   function automatic void assert_core_reset();
     rst_core_n = 1'b0;
     core_assert_time = $realtime;
+    assert_cycles = 0;
     core_reset_count++;
     epoch++;
     next_sequence = 0;
@@ -901,6 +917,7 @@ module baskunchak_fec_tb;
     bit          retry;
     realtime     driven_time;
     realtime     claimed_time;
+    realtime     response_time;
   } request_t;
 
   slot_t    ring_queue [$];
@@ -914,6 +931,7 @@ module baskunchak_fec_tb;
   int       last_response_cycle = -100;
   bit       ring_checking = 1'b0;
   int       forwarded_words = 0;
+  int       empty_slot_words = 0;
 
   function automatic int core_view(realtime capture);
     if (!rst_core_n)
@@ -946,6 +964,7 @@ module baskunchak_fec_tb;
 
   function automatic void take_response(logic [47:0] word);
     request_t r;
+    empty_slot_words++;
     if (pending < 0 && timed_out >= 0 && !is_request(word) &&
         ring_address(word) == ring_address(requests[timed_out].word)) begin
       fail($sformatf("response %h to request %h arrived %0d ring cycles after the claim", word,
@@ -984,6 +1003,7 @@ module baskunchak_fec_tb;
       requests[pending].outcome = LATE_ERROR;
     end
     requests[pending].data = ring_data(word);
+    requests[pending].response_time = $realtime;
     pending = -1;
     last_response_cycle = ring_cycle;
   endfunction
@@ -1139,6 +1159,7 @@ module baskunchak_fec_tb;
     r.retry = 1'b0;
     r.driven_time = -1.0;
     r.claimed_time = -1.0;
+    r.response_time = -1.0;
     requests.push_back(r);
     return requests.size() - 1;
   endfunction
@@ -2064,6 +2085,366 @@ module baskunchak_fec_tb;
     check_histogram(0);
   endtask
 
+  // SHORTEST CORE RESET DURING A CLAIMED READ
+  // A read of ID is claimed, and a core reset of four core cycles is asserted one core cycle
+  // later in each round, from the edge that captures the request to after the acknowledge has
+  // been seen. Exactly one response must leave for the request: an error, or the register value
+  // when the core had already answered. The node must then answer the next requests without a
+  // ring reset.
+  localparam int CLAIM_STEPS = 44;
+
+  task automatic test_ring_core_reset();
+    int id;
+    int outcome;
+    int words_before;
+    int late_errors;
+    int answers;
+    logic [31:0] result;
+    logic [31:0] count;
+    realtime raised;
+    realtime target;
+    realtime offset;
+    ready_percent = 100;
+    late_errors = 0;
+    answers = 0;
+    for (int k = 0; k < CLAIM_STEPS; k++) begin
+      wait_ring_idle();
+      words_before = empty_slot_words;
+      id = new_request(READ_REQUEST, ADDR_ID, 32'd0, 1'b1, 1'b1, 1'b1, ID_VALUE);
+      queue_slot(1'b1, requests[id].word, id);
+
+      // The driver may take the slot at this very edge
+      #0.001;
+      while (requests[id].driven_time < 0.0) begin
+        @(negedge clk_ring);
+        #0.001;
+      end
+
+      // The node captures the word half a ring cycle after it is driven and raises its request
+      // line one ring cycle after that
+      raised = requests[id].driven_time + 1.5 * ring_ns;
+      target = requests[id].driven_time + 0.5 * ring_ns + real'(k) * core_ns;
+      #(target - $realtime);
+      @(negedge clk_core);
+      assert_core_reset();
+      repeat (4) @(negedge clk_core);
+      release_core_reset();
+      wait_request(id, outcome, result);
+      offset = core_assert_time - raised;
+      note($sformatf("4-cycle core reset %0.3f ns after the request line rose: outcome %0d, response %0.1f ns after the reset",
+                     offset, outcome, requests[id].response_time - core_assert_time));
+      if (requests[id].claimed_cycle == 0)
+        fail($sformatf("read of ID with a core reset %0.3f ns after the request line rose was not claimed (outcome %0d)",
+                       offset, outcome));
+      if (outcome == ANSWERED) begin
+        answers++;
+        if (offset < 2.0 * core_ns)
+          fail($sformatf("read of ID answered normally although the core reset began %0.3f ns after the request line rose, before the core could answer",
+                         offset));
+      end else if (outcome == LATE_ERROR) begin
+        late_errors++;
+      end else begin
+        fail($sformatf("read of ID met by a 4-cycle core reset %0.3f ns after the request line rose gave outcome %0d, expected an error response or the register value",
+                       offset, outcome));
+      end
+      // The node sees the reset within about three ring cycles and sends the error in the next empty slot
+      if (requests[id].response_time - core_assert_time > 5.0 * ring_ns + 4.0 * core_ns)
+        fail($sformatf("response to the read of ID came %0.1f ns after the core reset began, later than five ring cycles and four core cycles",
+                       requests[id].response_time - core_assert_time));
+
+      // EXACTLY ONE RESPONSE, THEN THE NODE ANSWERS AGAIN
+      while ($realtime < core_release_time + 8.0 * ring_ns + 40.0 * core_ns)
+        @(negedge clk_ring);
+      if (empty_slot_words - words_before != 1)
+        fail($sformatf("%0d words left in empty slots for one read of ID met by a core reset, expected one",
+                       empty_slot_words - words_before));
+      words_before = empty_slot_words;
+      id = new_request(READ_REQUEST, ADDR_ID, 32'd0, 1'b1, 1'b0, 1'b1, ID_VALUE);
+      queue_slot(1'b1, requests[id].word, id);
+      wait_request(id, outcome, result);
+      if (outcome != ANSWERED)
+        fail($sformatf("first read of ID after the core reset gave outcome %0d, expected the register value", outcome));
+      id = new_request(READ_REQUEST, ADDR_CONTROL, 32'd0, 1'b1, 1'b0, 1'b1, control_reset);
+      queue_slot(1'b1, requests[id].word, id);
+      wait_request(id, outcome, result);
+      if (outcome != ANSWERED)
+        fail($sformatf("second read after the core reset (CONTROL) gave outcome %0d, expected the register value",
+                       outcome));
+      if (empty_slot_words - words_before != 2)
+        fail($sformatf("%0d words left in empty slots for two reads, expected two", empty_slot_words - words_before));
+
+      // The histogram answers once its sweep is done
+      wait_sweep_done();
+      read_clear_bin(k % 256, count);
+      if (count !== 32'd0)
+        fail($sformatf("histogram bin %0d reads %0d after a core reset", k % 256, count));
+    end
+    note($sformatf("%0d rounds: %0d error responses, %0d register values", CLAIM_STEPS, late_errors, answers));
+    if (late_errors == 0 || answers == 0)
+      fail("bench: the core reset offsets did not reach both sides of the acknowledge");
+  endtask
+
+  // LANE CLOCK CONTROL
+  // The clock stops low after the cycle in progress, and the word on the port waits for the
+  // first edge after the restart.
+  task automatic stop_lane_clock();
+    lane_clock_held = 1'b1;
+    @(negedge clk_lane);
+    note("clk_lane stopped");
+  endtask
+
+  // Words of the first lane cycles after the restart may still be dropped by the core's hold of
+  // the lane, as after a reset release, so the bench's window for them starts here.
+  task automatic start_lane_clock();
+    lane_clock_held = 1'b0;
+    lane_release_time = $realtime;
+    note("clk_lane restarted");
+  endtask
+
+  // Checks that the codewords committed since the last core reset were decoded, output and
+  // recorded with sequence numbers from zero and no framing or dropped flag
+  task automatic expect_clean_epoch(int codewords, string what);
+    int seen;
+    int taken;
+    seen = 0;
+    foreach (entries[i]) begin
+      if (entries[i].epoch != epoch)
+        continue;
+      if (entries[i].state != PRESENT || !entries[i].payload_done || !entries[i].record_done || entries[i].optional)
+        fail($sformatf("%s: %s not decoded, output and recorded (state %0d, payload %b, record %b, optional %b)", what,
+                       describe(i), entries[i].state, entries[i].payload_done, entries[i].record_done,
+                       entries[i].optional));
+      seen++;
+    end
+    if (seen != codewords)
+      fail($sformatf("%s: %0d codewords committed after the core reset, expected %0d", what, seen, codewords));
+    taken = 0;
+    foreach (record_log[r]) begin
+      if (entries[record_log_entry[r]].epoch != epoch)
+        continue;
+      if (int'(record_log[r][SEQUENCE_LSB +: 16]) != taken || record_log[r][FRAMING_BIT] !== 1'b0 ||
+          record_log[r][DROPPED_BIT] !== 1'b0)
+        fail($sformatf("%s: record %0d after the core reset has sequence %0d framing %b dropped %b, expected %0d 0 0",
+                       what, taken, record_log[r][SEQUENCE_LSB +: 16], record_log[r][FRAMING_BIT],
+                       record_log[r][DROPPED_BIT], taken));
+      taken++;
+    end
+    if (taken != codewords)
+      fail($sformatf("%s: %0d records after the core reset, expected %0d", what, taken, codewords));
+  endtask
+
+  // CORE RESET THAT THE LANE MAY NOT SAMPLE
+  // Codeword O is in decode and P in mid-transfer when rst_core_n is low for four core cycles
+  // that fall between two rising clk_lane edges. The rest of P is dropped silently, and Q and R
+  // must decode and come out as the first codewords after the reset. At the first three positions
+  // P's sof is still among the last sixteen words written to the lane FIFO.
+  localparam int CUT_POSITIONS [7] = '{1, 3, 11, 97, 203, 330, 461};
+
+  task automatic test_lane_core_reset();
+    int base;
+    realtime lane_edge;
+    ready_percent = 100;
+    for (int k = 0; k < 7; k++) begin
+      base = lane_driven + lane_queue.size();
+      for (int c = 0; c < 4; c++)
+        queue_codeword(SHORT, (k + c) % set_size[SHORT]);
+      while (lane_driven < base + LANE_WORDS + CUT_POSITIONS[k])
+        @(negedge clk_lane);
+      while (1) begin
+        @(posedge clk_lane);
+        lane_edge = $realtime;
+        @(negedge clk_core);
+        if ($realtime - lane_edge + 4.0 * core_ns < lane_ns - 0.05)
+          break;
+      end
+      assert_core_reset();
+      repeat (4) @(negedge clk_core);
+      release_core_reset();
+      if (lane_rise_time != lane_edge)
+        fail("bench: a clk_lane edge fell inside the short core reset");
+      note($sformatf("core reset from %0.3f to %0.3f ns after a clk_lane edge, at word %0d of codeword P",
+                     core_assert_time - lane_edge, core_release_time - lane_edge, CUT_POSITIONS[k]));
+      wait_lane_empty();
+      wait_outputs(4.0 * SLOT_CYCLES * core_ns);
+      check_counters();
+      expect_clean_epoch(2, "short core reset between lane edges");
+    end
+
+    // CORE RESET WHILE THE LANE CLOCK IS STOPPED
+    // The lane clock stops in mid-codeword with lane traffic paused, a long and then a short
+    // core reset comes and goes, and the clock restarts some microseconds later. The short one
+    // comes six words after P's sof.
+    for (int k = 0; k < 2; k++) begin
+      base = lane_driven + lane_queue.size();
+      for (int c = 0; c < 4; c++)
+        queue_codeword(SHORT, (k + c + 1) % set_size[SHORT]);
+      while (lane_driven < base + LANE_WORDS + ((k == 0) ? 150 : 6))
+        @(negedge clk_lane);
+      stop_lane_clock();
+      #(1500.0);
+      @(negedge clk_core);
+      assert_core_reset();
+      repeat ((k == 0) ? 300 : 4) @(negedge clk_core);
+      release_core_reset();
+      #(1500.0);
+      start_lane_clock();
+      wait_lane_empty();
+      wait_outputs(4.0 * SLOT_CYCLES * core_ns);
+      check_counters();
+      expect_clean_epoch(2, (k == 0) ? "long core reset with clk_lane stopped" : "short core reset with clk_lane stopped");
+    end
+    check_histogram(1);
+  endtask
+
+  // RECORDS AROUND A CODEWORD CUT SHORT
+  // Codewords cut short by an early lane_sof (after 509, 1 and 257 words) take no sequence
+  // number and leave no record; the next committed codeword carries the framing flag.
+  task automatic test_cut_records();
+    int first_record;
+    int expected_index [5];
+    bit expected_framing [5];
+    logic [127:0] record;
+    logic [127:0] model;
+    logic [31:0] value;
+    ready_percent = 100;
+    first_record = record_log.size();
+    queue_codeword(SHORT, 2);
+    queue_codeword(SHORT, 1, 1'b1, 509);
+    queue_codeword(SHORT, 3);
+    queue_codeword(SHORT, 0, 1'b1, 1);
+    queue_codeword(SHORT, 1);
+    queue_codeword(SHORT, 2, 1'b1, 257);
+    queue_codeword(SHORT, 0);
+    queue_codeword(SHORT, 3);
+    expected_index = '{2, 3, 1, 0, 3};
+    expected_framing = '{1'b0, 1'b1, 1'b1, 1'b1, 1'b0};
+    wait_lane_empty();
+    wait_outputs(4.0 * SLOT_CYCLES * core_ns);
+    check_counters();
+    if (record_log.size() - first_record != 5)
+      fail($sformatf("%0d records for five complete codewords and three cut short, expected five",
+                     record_log.size() - first_record));
+    for (int r = 0; r < 5 && first_record + r < record_log.size(); r++) begin
+      record = record_log[first_record + r];
+      model = model_record(SHORT, expected_index[r]);
+      if (without_cycles(with_tag(record, 0, 1'b0, 1'b0)) !== without_cycles(model))
+        fail($sformatf("record %0d after the cuts is not that of short codeword %0d: %h", r, expected_index[r], record));
+      if (r > 0 && record[SEQUENCE_LSB +: 16] !== 16'(record_log[first_record + r - 1][SEQUENCE_LSB +: 16] + 16'd1))
+        fail($sformatf("record %0d has sequence %0d after %0d; a codeword cut short takes no sequence number", r,
+                       record[SEQUENCE_LSB +: 16], record_log[first_record + r - 1][SEQUENCE_LSB +: 16]));
+      if (record[FRAMING_BIT] !== expected_framing[r])
+        fail($sformatf("record %0d (sequence %0d) framing flag %b, expected %b", r, record[SEQUENCE_LSB +: 16],
+                       record[FRAMING_BIT], expected_framing[r]));
+      if (record[DROPPED_BIT] !== 1'b0)
+        fail($sformatf("record %0d (sequence %0d) has the dropped flag", r, record[SEQUENCE_LSB +: 16]));
+    end
+    read_register(ADDR_FRAMING_ERRORS, 1'b0, 32'd0, value);
+    if (value !== 32'd3)
+      fail($sformatf("FRAMING_ERRORS %0d after three codewords cut short, expected 3", value));
+    read_register(ADDR_CODEWORDS, 1'b0, 32'd0, value);
+    if (value !== 32'd5)
+      fail($sformatf("CODEWORDS %0d, expected 5", value));
+    check_histogram(0);
+  endtask
+
+  // RECORDS AROUND DROPPED CODEWORDS
+  // Slow codewords sent at four core cycles a word outrun the frame stores. Each dropped codeword
+  // takes a sequence number and leaves no payload and no record, and the next record skips by the
+  // number dropped and carries the dropped flag. A last codeword, sent once the engine has caught
+  // up, closes the run with a record.
+  task automatic test_drop_records();
+    int slow [2];
+    int first_record;
+    int first_entry;
+    int skipped;
+    int between;
+    int drops;
+    int gaps;
+    int wait_count;
+    logic [127:0] record;
+    logic [127:0] previous;
+    logic [31:0] value;
+    flexible = 1'b1;
+    ready_percent = 100;
+    slow[0] = find_codeword(WORKLOAD, 1'b0, int'(control_reset));
+    slow[1] = -1;
+    for (int i = 0; i < set_size[WORKLOAD]; i++) begin
+      if (i != slow[0] && workload_record[i][CONVERGED_BIT] && !record_fail(workload_record[i]) &&
+          (slow[1] < 0 || workload_record[i][ITERATIONS_LSB +: 5] > workload_record[slow[1]][ITERATIONS_LSB +: 5]))
+        slow[1] = i;
+    end
+    if (slow[0] < 0 || slow[1] < 0) begin
+      fail("the workload set lacks the slow codewords of the drop run");
+      return;
+    end
+    first_record = record_log.size();
+    first_entry = entries.size();
+    for (int i = 0; i < 12; i++)
+      queue_codeword(WORKLOAD, slow[i % 2]);
+    wait_lane_empty();
+    wait_core_cycles(3 * SLOT_CYCLES);
+    queue_codeword(SHORT, 0);
+    wait_lane_empty();
+    wait_core_cycles(SLOT_CYCLES);
+    wait_count = 0;
+    while (!entries[entries.size() - 1].record_done && wait_count < 3 * SLOT_CYCLES) begin
+      @(negedge clk_core);
+      wait_count++;
+    end
+    check_counters();
+
+    // Each record against the one before: the entries between them must be exactly the codewords
+    // that left no payload and no record
+    drops = 0;
+    gaps = 0;
+    for (int r = first_record; r < record_log.size(); r++) begin
+      record = record_log[r];
+      if (r == first_record) begin
+        between = record_log_entry[r] - first_entry;
+        skipped = int'(record[SEQUENCE_LSB +: 16]) - entries[first_entry].sequence_number;
+      end else begin
+        previous = record_log[r - 1];
+        between = record_log_entry[r] - record_log_entry[r - 1] - 1;
+        skipped = int'(16'(record[SEQUENCE_LSB +: 16] - previous[SEQUENCE_LSB +: 16])) - 1;
+      end
+      for (int i = record_log_entry[r] - between; i < record_log_entry[r]; i++) begin
+        if (entries[i].payload_done || entries[i].record_done)
+          fail($sformatf("%s skipped by the records but output", describe(i)));
+      end
+      if (skipped != between)
+        fail($sformatf("record sequence %0d skips %0d numbers, but %0d complete codewords were dropped before it",
+                       record[SEQUENCE_LSB +: 16], skipped, between));
+      if (record[DROPPED_BIT] !== (between > 0))
+        fail($sformatf("record sequence %0d has dropped flag %b after %0d dropped codewords", record[SEQUENCE_LSB +: 16],
+                       record[DROPPED_BIT], between));
+      if (record[FRAMING_BIT] !== 1'b0)
+        fail($sformatf("record sequence %0d has the framing flag", record[SEQUENCE_LSB +: 16]));
+      if (between > 0)
+        note($sformatf("record sequence %0d follows %0d dropped codewords, dropped flag %b", record[SEQUENCE_LSB +: 16],
+                       between, record[DROPPED_BIT]));
+      drops += between;
+      gaps += between > 0;
+    end
+    if (record_log.size() == first_record || record_log_entry[record_log.size() - 1] != entries.size() - 1)
+      fail("the last codeword, sent after the engine caught up, has no record");
+    else if (int'(record_log[record_log.size() - 1][SEQUENCE_LSB +: 16]) != entries.size() - first_entry - 1)
+      fail($sformatf("the last record has sequence %0d after %0d complete codewords",
+                     record_log[record_log.size() - 1][SEQUENCE_LSB +: 16], entries.size() - first_entry));
+    read_register(ADDR_DROPPED_CODEWORDS, 1'b0, 32'd0, value);
+    if (int'(value) != drops)
+      fail($sformatf("DROPPED_CODEWORDS %0d, the records skip %0d sequence numbers", value, drops));
+    if (drops == 0)
+      fail("no codeword dropped although the engine fell behind the lane");
+    note($sformatf("%0d codewords, %0d records, %0d dropped in %0d runs", entries.size() - first_entry,
+                   record_log.size() - first_record, drops, gaps));
+    foreach (histogram[i]) histogram[i] = 0;
+    foreach (entries[i]) begin
+      if (entries[i].state == PRESENT)
+        histogram[histogram_bin(model_record(entries[i].set, entries[i].index))]++;
+    end
+    check_histogram(0);
+  endtask
+
   // R3: fill the record FIFO with rec_ready low, see a record dropped, then drain with random rec_ready
   task automatic test_record_full();
     int sent;
@@ -2170,7 +2551,7 @@ module baskunchak_fec_tb;
     if ($value$plusargs("cases=%s", case_root)) begin
     end
     // The record FIFO run sends codewords faster than nominal, still four core cycles a word
-    if (test_name == "record_full" || test_name == "drops")
+    if (test_name == "record_full" || test_name == "drops" || test_name == "drop_records")
       lane_ns = 4.8;
     if ($value$plusargs("lane_ns=%f", lane_ns)) begin
     end
@@ -2195,6 +2576,9 @@ module baskunchak_fec_tb;
       "record_full": watchdog_ns = 800000.0;
       "drops":       watchdog_ns = 90000.0;
       "ring":        watchdog_ns = 200000.0;
+      "ring_core_reset": watchdog_ns = 100000.0;
+      "lane_core_reset": watchdog_ns = 200000.0;
+      "drop_records": watchdog_ns = 90000.0;
       default:       watchdog_ns = 60000.0;
     endcase
     foreach (histogram[i]) histogram[i] = 0;
@@ -2218,6 +2602,10 @@ module baskunchak_fec_tb;
         "idle_reset":  test_idle_reset();
         "ring_reset":  test_ring_reset();
         "ring":        test_ring();
+        "ring_core_reset": test_ring_core_reset();
+        "lane_core_reset": test_lane_core_reset();
+        "cut_records": test_cut_records();
+        "drop_records": test_drop_records();
         "record_full": test_record_full();
         "drops":       test_drops();
         default:       fail($sformatf("unknown test %s", test_name));
