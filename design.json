@@ -101,6 +101,7 @@
       "+test=ring_core_reset",
       "+test=ring_core_reset +seed=5 +ring_ns=7.3",
       "+test=lane_core_reset",
+      "+test=lane_core_reset +seed=6 +lane_ns=5.2",
       "+test=cut_records",
       "+test=drop_records"
     ]

@@ -616,7 +616,7 @@ module baskunchak_fec_tb;
 
   // DRAIN TIMING
   // The decode of a codeword lasts 277 + 256 i cycles with one column a cycle (150 + 128 i with two),
-  // and a drain's first payload word leaves 519 cycles after its start (520 at a width of 32). A
+  // and a drain's first payload word leaves 997 cycles after its start (1,476 at a width of 32). A
   // drain starts two cycles after the previous drain's end at the earliest.
   function automatic int decode_cycles(logic [127:0] record);
     int iterations;
@@ -627,7 +627,7 @@ module baskunchak_fec_tb;
   endfunction
 
   function automatic int first_word_delay();
-    return (chien_width == 64) ? 519 : 520;
+    return (chien_width == 64) ? 997 : 1476;
   endfunction
 
   // A codeword that finds the engine idle at its commit and the drain idle at its decode's end
