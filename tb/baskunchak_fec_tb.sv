@@ -2236,8 +2236,9 @@ module baskunchak_fec_tb;
   // CORE RESET THAT THE LANE MAY NOT SAMPLE
   // Codeword O is in decode and P in mid-transfer when rst_core_n is low for four core cycles
   // that fall between two rising clk_lane edges. The rest of P is dropped silently, and Q and R
-  // must decode and come out as the first codewords after the reset. At the first three positions
-  // P's sof is still among the last sixteen words written to the lane FIFO.
+  // must decode and come out as the first codewords after the reset. At the first position P's
+  // sof has just been captured at the lane port, and at the next two it is among the last sixteen
+  // words written to the lane FIFO.
   localparam int CUT_POSITIONS [7] = '{1, 3, 11, 97, 203, 330, 461};
 
   task automatic test_lane_core_reset();
