@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and worked
 from the requirements and the plan alone. Each row is a fault shown with a failing case,
 the fix now in the specification, and the test or run that covers it. The last column says
-what that test or run showed in the current tree.
+what that test or run showed in the current tree. Rows R11 to R14 come from a second reading
+of the plan after the first sign-off. Each was first run as a directed test on the design as
+it stood, and only R13 failed there.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +99,50 @@ what that test or run showed in the current tree.
        width are set from the first synthesis.
      - first-synthesis cell count by unit in runs/; utilization measured on the placed block
      - met: counts in runs/01; routed utilization 47.5%
+   * - R11
+     - The node claims a read and raises its request line; ``rst_core_n`` is pulsed for four
+       core cycles before the acknowledge. If the core only waited for the request line to fall
+       while the node held it until an acknowledge, the read would never be answered and every
+       later request would find the node busy until ``rst_ring_n``.
+     - high
+     - The core side's ready flag falls with a core reset and rises only after the request
+       line has been low for 24 core cycles. The node ends a claimed request with an error
+       response when it sees ready low, and drops its request line.
+     - bench runs ``test=ring_core_reset`` at 10 and 7.3 ns ring clocks: the reset swept over 44
+       offsets around the request, exactly one response each time, the next two reads answered
+     - passes (14 and 10 error responses, the rest answered; the slowest error 47.7 ns after
+       the reset)
+   * - R12
+     - A four-cycle core reset falls between two lane edges, so the lane never samples it. If
+       the core only waited for the write pointer to reach zero, the lane would fill the FIFO
+       and stop there, and lane input would stop for good; the same with the lane clock stopped
+       during a core reset.
+     - high
+     - A core reset raises a hold request that stays up until the lane has zeroed its write
+       pointer and acknowledged; the core reads only once the acknowledge has fallen and it
+       has seen the write pointer at zero.
+     - bench runs ``test=lane_core_reset`` at 5.767 and 5.2 ns lane clocks: the reset at seven
+       word positions, and long and short core resets with ``clk_lane`` stopped for 3.3 us
+     - passes (the next two codewords decode from sequence 0 each time)
+   * - R13
+     - A BCH word with four errors gets a cubic locator with one root inside the word. Pass 2
+       corrected while it streamed, so it inverted a correct bit before the root count showed
+       the failure, and sent five errors.
+     - high
+     - A failed word is left unchanged with a count of zero. The drain searches both words for
+       roots before pass 2 and applies a word's corrections only when it does not fail; a
+       drain takes 1,475 cycles.
+     - reference model self-check (fails with the planted ``correct-failed`` fault); workload
+       codewords whose failing BCH words have a root inside the word, payload compared bit for
+       bit in the bench
+     - failed on the design as it stood (``test=workload``, ``ring`` and ``drops``: one bit of a failed
+       word inverted, e.g. payload word 4 of workload codeword 4); passes after the BCH decoder
+       change
+   * - R14
+     - Codeword 7 is decoding, 8 is cut short by an early ``lane_sof`` and 9 is complete. The
+       plan does not say whether 8 gets a record, with which sequence number, or in what order.
+     - medium
+     - Only a committed codeword gets a record, in commit order. A dropped complete codeword
+       takes a sequence number, a cut one does not, and each sets its flag in the next record.
+     - bench runs ``test=cut_records`` and ``test=drop_records``
+     - passes
