@@ -103,8 +103,11 @@ module xcheck_tb;
       $display("XCHECK UNKNOWN %s = %b at %0.3f ns", name, value, $realtime);
   endfunction
 
+  // rec_ready is set before the count, so that a transfer is counted with the values that the
+  // next rising edge samples
   always @(negedge clk_core) begin
     core_cycles++;
+    rec_ready = core_cycles % 3 != 0;
     if (core_cycles > SETTLE_CYCLES) begin
       if ($isunknown(pay_valid))
         unknown("pay_valid", 16'(pay_valid));
@@ -121,7 +124,6 @@ module xcheck_tb;
       payload_words += (pay_valid === 1'b1);
       records += (rec_valid === 1'b1 && rec_ready === 1'b1);
     end
-    rec_ready = core_cycles % 3 != 0;
   end
 
   always @(negedge clk_ring) begin
