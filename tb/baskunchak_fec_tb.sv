@@ -2580,6 +2580,7 @@ module baskunchak_fec_tb;
       "ring_core_reset": watchdog_ns = 100000.0;
       "lane_core_reset": watchdog_ns = 200000.0;
       "drop_records": watchdog_ns = 90000.0;
+      "idle_reset":  watchdog_ns = 120000.0;
       default:       watchdog_ns = 60000.0;
     endcase
     foreach (histogram[i]) histogram[i] = 0;
