@@ -205,9 +205,12 @@ Power grid
 ----------
 
 - Rails on M1 and M2 along the rows, 18 nm wide.
-- Straps of 1.6 um on M8 (horizontal) and M9 (vertical), VDD and VSS alternating every
-  10 um, so each net repeats every 20 um. They run to the die edge, and the M9 straps are the
-  block's supply pins. M8 and M9 join with cuts at a 114 nm pitch.
+- Straps of 1.6 um on M8 (horizontal) and M9 (vertical). They run to the die edge, and the M9
+  straps are the block's supply pins. M8 and M9 join with cuts at a 114 nm pitch.
+- On M8, VDD and VSS alternate every 5 um, so each net repeats every 10 um.
+- On M9, each net has a pair of straps 5 um apart in every 20 um (VSS at x = 6.998 and
+  11.998 um, VDD at 16.998 and 21.998 um, and so on). The bumps of the power feed sit on the
+  first strap of every other pair.
 - Stacked vias from each M9 strap down to every rail and memory supply pin that it crosses.
   The rows' pitch of 270 nm does not follow the reserved M6 tracks, so a stack rises from its
   rail (or the memory's M4 pin) to M5, steps along M5 to the nearest free M6 track, and goes
@@ -219,10 +222,55 @@ Power grid
   in alternate columns, because the histogram (8.4 um wide) can fall between two M9 straps
   of one net.
 
-The grid has about 42,000 stacks. The flow checks that all shapes of both nets are joined
+The grid has about 84,000 stacks. The flow checks that all shapes of both nets are joined
 at the floorplan, and again with every cell after placement. The static drop is judged by
-sign-off with the memories at 3 mW (frame stores) and 1 mW (FIFO and histogram), fed at the
-chip's bumps over the block.
+sign-off, fed at the chip's bumps over the block.
+
+The straps are sized with sign-off's resistances and loads. M8 and M9 have 0.401 ohm per
+square, so a 1.6 um strap has 0.25 ohm per um, and the four cuts of a stack from M4 to M8 add
+up to about 40 ohm. At the workload, sign-off puts 5.4 mW on each frame-store macro (its
+Liberty power and the specification's 3 mW), which is 7.8 mA at 0.7 V. The memories draw
+48 mW of the block's 57.5 mW, so the frame stores set the drop.
+
+With each net's straps every 20 um on both layers, the south-west frame store
+(``g_macro[4]``) dropped 17 mV on VDD, 2.43% against the specification's 2%. The VDD strap
+on M9 nearest to it (x = 17 um) has no bump, since the bumps sit on every other strap. Of the
+macro's 7.8 mA, 6.4 mA rose through the stacks under that strap and went 20 um east on the M8
+straps at y = 17, 37 and 57 um to the strap with bumps at x = 37 um. The M8 strap at
+y = 17 um carried up to 3 mA, the largest current in the grid. We ran sign-off's analysis
+of that layout again with the resistance of one layer halved at a time, which split the 17 mV
+into about 10 mV on M8, 5 mV on M9, 1.4 mV in the stacks and under 1 mV in the rest. We
+changed the grid as follows:
+
+- M8 has twice as many straps. They can't be made much wider, because above 1.805 um the kit
+  wants two cuts from below, which the stacks don't have, and 2 um is its widest wire.
+- M9 has a second strap of each net 5 um from the first. A grid with 3.2 um M9 straps in
+  place of the pairs brought the frame store to 8 mV, but left the rails in the channel
+  between the two macros of a frame store (21 um wide) fed by a single VSS strap, 18 um from
+  their west end. A clock buffer there dropped 16.5 mV on VSS in the same analysis of that
+  grid's layout. The pairs cross every channel with two straps of each net, and feed every
+  rail at least every 15 um.
+
+The second strap of each pair doubles the stacks, which take M5 to M7 tracks only in the
+straps' columns. On the layout below the block still routed without violations, the three
+rule reports read zero, and sign-off's grid, DRC, routing and slack checks passed, with
++97 ps of setup slack at SS (+148 ps before) and +7.7 ps of hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - straps every 20 um on M8 and M9 (the last sign-off before the change)
+     - 2.43%, 17.0 mV at ``g_macro[4]``
+     - 1.88%, 13.2 mV on a channel rail at the south edge
+   * - M8 every 10 um, M9 in pairs (IR run on the layout of commit de7cd5b with the grid change)
+     - 1.05%, 7.3 mV on a channel rail of FS3 (``g_macro[4]`` 7.2 mV)
+     - 0.77%, 5.4 mV at ``g_macro[4]``
+
+The remaining drop leaves room for later changes of the RTL and for the chip's share of the
+specification's 2% per rail.
 
 Clocking
 --------

@@ -20,9 +20,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset [expr {$strap_pitch / 4}] -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset [expr {$strap_pitch / 4}] -extend_to_boundary
+# M8 carries the current east and west between the M9 straps that hold bumps, so it has twice
+# as many straps as M9. They stay 1.6 um wide, since the kit wants two cuts from below on an M8
+# wire wider than 1.805 um.
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing [expr {$m8_pitch / 2 - $strap_width}] \
+  -pitch $m8_pitch -offset [expr {$m8_pitch / 4}] -extend_to_boundary
+
+# The M9 straps of each net come in pairs 5 um apart, so that a rail is fed at least every 15 um
+# and straps of both nets cross every channel between two memories.
+foreach offset [list [expr {$m9_pitch / 4}] [expr {$m9_pitch / 4 + $m9_pair_step}]] {
+  add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing [expr {$m9_pitch / 2 - $strap_width}] \
+    -pitch $m9_pitch -offset $offset -extend_to_boundary
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 pdngen
