@@ -87,23 +87,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=framing",
+      "+test=framing:cut_records",
       "+test=lane_reset",
-      "+test=core_reset",
+      "+test=core_reset:lane_core_reset",
       "+test=idle_reset",
       "+test=ring_reset",
-      "+test=ring",
+      "+test=ring:ring_core_reset",
       "+test=record_full",
-      "+test=drops",
+      "+test=drops:drop_records",
       "+test=core_reset +seed=2 +lane_ns=6.1 +ring_ns=12.9",
-      "+test=ring +seed=3 +ring_ns=7.3",
-      "+test=lane_reset +seed=4 +lane_ns=5.2",
-      "+test=ring_core_reset",
-      "+test=ring_core_reset +seed=5 +ring_ns=7.3",
-      "+test=lane_core_reset",
-      "+test=lane_core_reset +seed=6 +lane_ns=5.2",
-      "+test=cut_records",
-      "+test=drop_records"
+      "+test=ring:ring_core_reset +seed=3 +ring_ns=7.3",
+      "+test=lane_reset:lane_core_reset +seed=4 +lane_ns=5.2"
     ]
   },
   "spec": "doc/plan.rst",

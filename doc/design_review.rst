@@ -34,7 +34,7 @@ it stood, and only R13 failed there.
      - Iteration 1 reads ``d`` from the received store and writes its decisions into the working
        store; after a reset the first decode takes the oldest free store.
      - bench, every codeword compared bit for bit with the model, the first after each reset included
-     - passes (all twelve bench runs)
+     - passes (every bench run)
    * - R3
      - ``rec_ready`` through an input flop takes a record twice, or loses one when ``rec_ready`` drops.
      - high
@@ -108,7 +108,7 @@ it stood, and only R13 failed there.
      - The core side's ready flag falls with a core reset and rises only after the request
        line has been low for 24 core cycles. The node ends a claimed request with an error
        response when it sees ready low, and drops its request line.
-     - bench runs ``test=ring_core_reset`` at 10 and 7.3 ns ring clocks: the reset swept over 44
+     - bench test ``ring_core_reset`` (chained after ``ring``) at 10 and 7.3 ns ring clocks: the reset swept over 44
        offsets around the request, exactly one response each time, the next two reads answered
      - passes (14 and 10 error responses, the rest answered; the slowest error 47.7 ns after
        the reset)
@@ -121,8 +121,9 @@ it stood, and only R13 failed there.
      - A core reset raises a hold request that stays up until the lane has zeroed its write
        pointer and acknowledged; the core reads only once the acknowledge has fallen and it
        has seen the write pointer at zero.
-     - bench runs ``test=lane_core_reset`` at 5.767 and 5.2 ns lane clocks: the reset at seven
-       word positions, and long and short core resets with ``clk_lane`` stopped for 3.3 us
+     - bench test ``lane_core_reset`` (chained after ``core_reset`` and ``lane_reset``) at 5.767
+       and 5.2 ns lane clocks: the reset at seven word positions, and long and short core
+       resets with ``clk_lane`` stopped for 3.3 us
      - passes (the next two codewords decode from sequence 0 each time)
    * - R13
      - A BCH word with four errors gets a cubic locator with one root inside the word. Pass 2
@@ -144,5 +145,5 @@ it stood, and only R13 failed there.
      - medium
      - Only a committed codeword gets a record, in commit order. A dropped complete codeword
        takes a sequence number, a cut one does not, and each sets its flag in the next record.
-     - bench runs ``test=cut_records`` and ``test=drop_records``
+     - bench tests ``cut_records`` and ``drop_records`` (chained after ``framing`` and ``drops``)
      - passes

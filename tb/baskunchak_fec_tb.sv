@@ -95,6 +95,7 @@ module baskunchak_fec_tb;
 
   // RUN SETTINGS
   string test_name = "workload";
+  string test_names [$];
   string case_root = "tests/cases";
   int    seed = 1;
   real   core_ns = 1.176;
@@ -2440,7 +2441,7 @@ module baskunchak_fec_tb;
                    record_log.size() - first_record, drops, gaps));
     foreach (histogram[i]) histogram[i] = 0;
     foreach (entries[i]) begin
-      if (entries[i].state == PRESENT)
+      if (i >= first_entry && entries[i].state == PRESENT)
         histogram[histogram_bin(model_record(entries[i].set, entries[i].index))]++;
     end
     check_histogram(0);
@@ -2552,7 +2553,18 @@ module baskunchak_fec_tb;
     if ($value$plusargs("cases=%s", case_root)) begin
     end
     // The record FIFO run sends codewords faster than nominal, still four core cycles a word
-    if (test_name == "record_full" || test_name == "drops" || test_name == "drop_records")
+    // A run can chain tests, as in +test=framing:cut_records, with a core reset between them
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ":") begin
+          test_names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+    end
+    if (test_names[0] == "record_full" || test_names[0] == "drops" || test_names[0] == "drop_records")
       lane_ns = 4.8;
     if ($value$plusargs("lane_ns=%f", lane_ns)) begin
     end
@@ -2572,17 +2584,9 @@ module baskunchak_fec_tb;
     load_set(SHORT);
     load_set(LIMIT);
     load_set(NOISE);
-    case (test_name)
-      "workload":    watchdog_ns = 20000.0 + 4000.0 * set_size[WORKLOAD];
-      "record_full": watchdog_ns = 800000.0;
-      "drops":       watchdog_ns = 90000.0;
-      "ring":        watchdog_ns = 200000.0;
-      "ring_core_reset": watchdog_ns = 100000.0;
-      "lane_core_reset": watchdog_ns = 200000.0;
-      "drop_records": watchdog_ns = 90000.0;
-      "idle_reset":  watchdog_ns = 120000.0;
-      default:       watchdog_ns = 60000.0;
-    endcase
+    watchdog_ns = 0.0;
+    foreach (test_names[i])
+      watchdog_ns += test_watchdog_ns(test_names[i]);
     foreach (histogram[i]) histogram[i] = 0;
     foreach (ring_history[i]) begin
       ring_history[i].valid = 1'b0;
@@ -2596,26 +2600,49 @@ module baskunchak_fec_tb;
       detect_configuration();
       check_reset_registers();
       wait_sweep_done();
-      case (test_name)
-        "workload":    test_workload();
-        "framing":     test_framing();
-        "lane_reset":  test_lane_reset();
-        "core_reset":  test_core_reset();
-        "idle_reset":  test_idle_reset();
-        "ring_reset":  test_ring_reset();
-        "ring":        test_ring();
-        "ring_core_reset": test_ring_core_reset();
-        "lane_core_reset": test_lane_core_reset();
-        "cut_records": test_cut_records();
-        "drop_records": test_drop_records();
-        "record_full": test_record_full();
-        "drops":       test_drops();
-        default:       fail($sformatf("unknown test %s", test_name));
-      endcase
+      foreach (test_names[i]) begin
+        if (i > 0)
+          between_tests();
+        run_test(test_names[i]);
+      end
       wait_ring_idle();
     end
     finish_run(1'b1);
   end
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":    test_workload();
+      "framing":     test_framing();
+      "lane_reset":  test_lane_reset();
+      "core_reset":  test_core_reset();
+      "idle_reset":  test_idle_reset();
+      "ring_reset":  test_ring_reset();
+      "ring":        test_ring();
+      "ring_core_reset": test_ring_core_reset();
+      "lane_core_reset": test_lane_core_reset();
+      "cut_records": test_cut_records();
+      "drop_records": test_drop_records();
+      "record_full": test_record_full();
+      "drops":       test_drops();
+      default:       fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Outputs idle, then a core reset, so that the next test starts from sequence zero with the
+  // registers at their reset values
+  task automatic between_tests();
+    wait_ring_idle();
+    wait_lane_empty();
+    wait_outputs(4.0 * SLOT_CYCLES * core_ns);
+    check_counters();
+    assert_core_reset();
+    wait_core_cycles(8);
+    release_core_reset();
+    wait_sweep_done();
+    check_reset_registers();
+    note("core reset between tests");
+  endtask
 
   initial begin
     wait (clocks_on);
@@ -2623,6 +2650,20 @@ module baskunchak_fec_tb;
     fail($sformatf("watchdog: test still running after %0.0f ns", watchdog_ns));
     finish_run(1'b0);
   end
+
+  function automatic real test_watchdog_ns(string name);
+    case (name)
+      "workload":    return 20000.0 + 4000.0 * set_size[WORKLOAD];
+      "record_full": return 800000.0;
+      "drops":       return 90000.0;
+      "ring":        return 200000.0;
+      "ring_core_reset": return 100000.0;
+      "lane_core_reset": return 200000.0;
+      "drop_records": return 90000.0;
+      "idle_reset":  return 120000.0;
+      default:       return 60000.0;
+    endcase
+  endfunction
 
   function automatic void finish_run(bit completed);
     if (finished)
