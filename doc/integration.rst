@@ -116,8 +116,8 @@ Power
 -----
 
 The block has one supply, VDD and VSS, with no ring of its own. Its straps are 1.6 um wide,
-horizontal on M8 and vertical on M9, with each net repeating every 20 um and the two nets
-10 um apart. They run to the die edge.
+horizontal on M8 and vertical on M9, and run to the die edge. On M8 the two nets alternate
+every 5 um. On M9 each net has a pair of straps 5 um apart in every 20 um.
 
 .. list-table::
    :header-rows: 1
@@ -126,19 +126,21 @@ horizontal on M8 and vertical on M9, with each net repeating every 20 um and the
      - M9 straps (pins), centre x
      - M8 straps, centre y
    * - VSS
-     - 6.998 + 20 k um, k = 0 to 12
-     - 6.890 + 20 k um, k = 0 to 8
+     - 6.998 + 20 k and 11.998 + 20 k um, k = 0 to 12
+     - 4.390 + 10 k um, k = 0 to 18
    * - VDD
-     - 16.998 + 20 k um, k = 0 to 12
-     - 16.890 + 20 k um, k = 0 to 8
+     - 16.998 + 20 k um (k = 0 to 12) and 21.998 + 20 k um (k = 0 to 11)
+     - 9.390 + 10 k um, k = 0 to 17
 
 The M9 straps are the block's supply pins, at full height. The abstract also lists the ends of
 the M8 straps at the west and east edges as pin shapes, which the chip need not use. The chip
 must connect VDD and VSS to the M9 straps of every copy from its bumps above the block, since
 the block draws all of its current through them. The sign-off judges the static drop inside the
-block with the supply fed over the whole length of its M9 straps. The chip's own drop from the
-bumps to the straps adds to the block's, so the two must fit the specification's 2% per rail
-together.
+block with bumps on a 40 um checkerboard (:doc:`plan`, Power feed): VDD on the straps at
+x = 36.998 + 40 k um and VSS on those at x = 26.998 + 40 k um. A bump map no coarser than this,
+with each bump on the first strap of a pair, keeps the block's own drop as signed off. The
+chip's drop from its supply to the bumps adds to the block's, so the two must fit the
+specification's 2% per rail together.
 
 Over the block the chip may route only where the abstract leaves a layer open: on the
 reserved M6 and M7 tracks, and on M8 and M9 between the straps.
