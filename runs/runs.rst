@@ -60,3 +60,13 @@ figure was not measured. The record of each run is the file named in the first c
      - 0
      - 50,329
      - 8,206
+   * - :doc:`05_review_and_grid`
+     - 1 column, 64, BCH root search, paired M9 straps (1e885b0)
+     - whole sign-off, GDS, SIGNOFF PASS
+     - +0.071
+     - 0
+     - +0.0074
+     - 0
+     - 0
+     - 50,334
+     - 8,269

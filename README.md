@@ -9,48 +9,49 @@ corrected bits and the decoder settings are reached over the chip's register rin
 
 <img src="doc/layout_placed.png" alt="placed layout" width="360">
 
-The picture is the placed block of the full design (`make picture`).
+The picture is the placed block of run 05 (`make picture`).
 
 ## Status
 
-**Not signed off.** The last whole sign-off run gives `SIGNOFF OPEN`: 27 checks pass, and the
-static IR drop on VDD (2.43% against 2%) is the one open item, listed with its cause in
-`signoff/pending`. All of the project's own checks pass on the same build. The RTL and the outline are
-frozen (doc/plan.rst, RTL freeze).
+**Signed off.** A whole sign-off from a clean checkout of commit `1e885b0` gave
+`SIGNOFF PASS` (28 checks pass, the rest not applicable), and all of the project's own checks
+passed on the same build. `signoff/pending` is empty. The outline is frozen (doc/plan.rst, RTL
+freeze); the one RTL change since the freeze is listed there with its reason.
 
-Timing rests on the memories' typical-only views and is an estimate there.
+Timing and power through the memories rest on their typical-only views and are estimates there.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns (850 MHz) | setup slack +0.148 ns (func), +0.771 ns (shift) | final |
-| hold at SS and FF | met, 10 ps uncertainty | +0.0065 ns (FF), +0.027 ns (SS) | final |
-| lane 173.4 MHz, ring 100 MHz, shift 100 MHz | met | met in both modes at every corner | final |
-| clock skew per domain | 80 ps | core 67.9, lane 10.0, ring 1.7 ps at SS (arrival spread, memories included) | final, own check |
-| clock slew at TT | 60 ps | 30.0 ps | final |
-| port budgets, drivers, loads | the specification's | sdc and clocks checks pass | final |
-| decode time per codeword | 2,500 core cycles | 2,325 (iteration limit 8) | final, bench |
-| cells | about 50,000 (ceiling 100,000) | 50,329 synthesized, 58,014 placed | final |
-| utilization | 48% | 47.5% routed | final, own check |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns (850 MHz) | setup slack +0.071 ns (func), +0.735 ns (shift) | 05 |
+| hold at SS and FF | met, 10 ps uncertainty | +0.0074 ns (FF), +0.029 ns (SS) | 05 |
+| lane 173.4 MHz, ring 100 MHz, shift 100 MHz | met | met in both modes at every corner | 05 |
+| clock skew per domain | 80 ps | core 64.7, lane 8.7, ring 1.3 ps at SS (arrival spread, memories included) | 05, own check |
+| clock slew at TT | 60 ps | 28.5 ps | 05 |
+| port budgets, drivers, loads | the specification's | sdc and clocks checks pass | 05 |
+| decode time per codeword | 2,500 core cycles | 2,325 (iteration limit 8); a drain takes 1,475 | 05, bench |
+| cells | about 50,000 (ceiling 100,000) | 50,334 synthesized, 54,903 placed | 05 |
+| utilization | 48% | 46.9% routed | 05, own check |
 | outline | 1.4:1 | core 257.526 x 184.140 um, die 261.522 x 187.920 um | frozen |
-| SLVT share | at most 32% | 13.5% | final, own check |
-| signal layers M1-M7, power M8-M9 | as stated | routing check passes | final |
-| reserved M6/M7 tracks, clock trunks on M5-M6, padding | 0, 0, 0 | 0, 0, 0 | final, rule reports |
-| static IR drop per rail | 2% | **VDD 2.43%**, VSS 1.88% (40 um bump checkerboard) | final, **open** |
-| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass | final |
-| power at the workload | not limited | 57.5 mW, 48.1 mW of it in the memories (their Liberty and the specification's stated power) | final |
-| coverage | 90% lines and branches | 99.8% lines, 99.2% branches | final |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 95% | final |
-| scan | 16 chains, each in one domain | 16 chains shift clean in the netlist simulation | final, own check |
+| SLVT share | at most 32% | 1.4% | 05, own check |
+| signal layers M1-M7, power M8-M9 | as stated | routing check passes | 05 |
+| reserved M6/M7 tracks, clock trunks on M5-M6, padding | 0, 0, 0 | 0, 0, 0 | 05, rule reports |
+| static IR drop per rail | 2% | VDD 1.03%, VSS 0.77% (40 um bump checkerboard) | 05 |
+| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass | 05 |
+| power at the workload | not limited | 58.3 mW, 48.3 mW of it in the memories (their Liberty and the specification's stated power) | 05 |
+| coverage | 90% lines and branches | 99.8% lines, 98.9% branches | 05 |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | 05 |
+| scan | 16 chains, each in one domain | 16 chains shift clean in the netlist simulation | 05, own check |
 
-"final" is the whole sign-off run of `make signoff SIGNOFF_ARGS=--record` on commit
-`fcdba6f` from a clean checkout (runs/04_final_signoff.rst).
+"05" is the whole sign-off run of `make signoff SIGNOFF_ARGS=--record` on commit `1e885b0`
+from a clean checkout (runs/05_review_and_grid.rst). Two control mutants survive and are
+listed there. DRC is judged on the windows that the sign-off draws (103 of 513).
 
 ## Build and test
 
 | command | what it does |
 |---|---|
 | `bash scripts/ci.sh` | the landing checks, which CI runs through `.ci/run` |
-| `make` | synthesis, floorplan, rules, power grid, scan, placement, clock trees, routing, finish and GDS in `build/` |
+| `make` | synthesis, floorplan, rules, power grid, scan, placement, clock trees, routing, ECO, finish and GDS in `build/` |
 | `make views` | hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode |
 | `make signoff` | rebuilds every stage, the views and the project's own checks, then runs the whole sign-off |
 | `signoff run signoff/baskunchak_fec.toml` | the sign-off command alone, on the current build |
