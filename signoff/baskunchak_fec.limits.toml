@@ -86,3 +86,10 @@ output_ns = [0.0, 5.5]
 [[goal]]
 figure = "bench_max_decode_cycles"
 max = 2500
+
+# OUTLINE
+# Frozen with the RTL: die 261.522 x 187.920 um (core 257.526 x 184.140 um, 1.4:1, sized for 48% utilization)
+
+[[goal]]
+figure = "die_area_um2"
+max = 49146
