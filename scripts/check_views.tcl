@@ -184,6 +184,60 @@ foreach layer_name $reserved_layers {
   }
 }
 
+# Lower signal layers closed over the block: a point every 2 um inside the die, 1 um from its
+# edges, lies under an obstruction, and no obstruction touches a signal pin of its layer.
+set step [expr {2 * $dbu}]
+set margin [expr {1 * $dbu}]
+foreach layer_name $closed_layers {
+  set layer [$tech findLayer $layer_name]
+  set boxes {}
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq $layer} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set open ""
+  for {set x $margin} {$x <= $width - $margin && $open eq ""} {incr x $step} {
+    for {set y $margin} {$y <= $height - $margin} {incr y $step} {
+      set covered 0
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        set open [format "%.3f %.3f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        break
+      }
+    }
+  }
+  set touched 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach pin [$mpin getGeometry] {
+        if {[$pin getTechLayer] ne $layer} continue
+        foreach box $boxes {
+          lassign $box x1 y1 x2 y2
+          if {$x1 < [$pin xMax] && $x2 > [$pin xMin] && $y1 < [$pin yMax] && $y2 > [$pin yMin]} {
+            incr touched
+            break
+          }
+        }
+      }
+    }
+  }
+  note "$layer_name: [llength $boxes] obstructions, [expr {$open eq "" ? "closed" : "open at $open um"}], $touched pins under an obstruction"
+  if {$open ne ""} {
+    fail "$layer_name is open over the block at $open um"
+  }
+  if {$touched} {
+    fail "$touched $layer_name pins lie under an obstruction"
+  }
+}
+
 # TIMING MODELS
 # Periods of the functional mode, for plausibility
 set functional [read_text constraints/func.sdc]
@@ -274,6 +328,7 @@ proc read_model {text} {
 
 set delays {}
 set latencies {}
+set early_latencies {}
 foreach corner {slow typical fast} {
   set tag $corner_tag($corner)
   set path $handoff/lib/${top}_$tag.lib
@@ -319,6 +374,9 @@ foreach corner {slow typical fast} {
         } elseif {[dict get $arc type] eq "max_clock_tree_path"} {
           lassign [dict get [dict get $arc tables] cell_rise] template values
           dict set latencies $name $tag [lindex $values 0 0]
+        } elseif {[dict get $arc type] eq "min_clock_tree_path"} {
+          lassign [dict get [dict get $arc tables] cell_rise] template values
+          dict set early_latencies $name $tag [lindex $values 0 0]
         } elseif {[dict get $arc type] eq "setup_rising"} {
           lappend found [dict get $arc related] setup
         }
@@ -373,20 +431,31 @@ foreach group [lsort -unique [lmap key [dict keys $by_clock] {lindex [split $key
   }
   note [format "  %-22s %16s %16s %16s" $group {*}$cells]
 }
-note "clock latency, latest arrival at the registers (ps):"
-dict for {name entry} $latencies {
-  if {[dict size $entry] != 3} {
+note "clock latency, minimum to maximum clock tree path, rising edge, no clock slew (ps):"
+note [format "  %-22s %16s %16s %16s" clock ss tt ff]
+foreach name {clk_core clk_lane clk_ring} {
+  if {![dict exists $latencies $name] || ![dict exists $early_latencies $name]} {
+    fail "no clock latency for $name"
+    continue
+  }
+  set late [dict get $latencies $name]
+  set early [dict get $early_latencies $name]
+  if {[dict size $late] != 3 || [dict size $early] != 3} {
     fail "latency of $name missing at some corner"
     continue
   }
-  note [format "  %-22s ss %7.1f  tt %7.1f  ff %7.1f" $name [dict get $entry ss] [dict get $entry tt] [dict get $entry ff]]
-  if {!([dict get $entry ff] < [dict get $entry tt] && [dict get $entry tt] < [dict get $entry ss])} {
-    fail "latency of $name not ordered by corner"
+  note [format "  %-22s %16s %16s %16s" $name {*}[lmap tag {ss tt ff} {
+    format "%.1f to %.1f" [dict get $early $tag] [dict get $late $tag]
+  }]]
+  foreach entry [list $early $late] {
+    if {!([dict get $entry ff] < [dict get $entry tt] && [dict get $entry tt] < [dict get $entry ss])} {
+      fail "latency of $name not ordered by corner"
+    }
   }
-}
-foreach name {clk_core clk_lane clk_ring} {
-  if {![dict exists $latencies $name]} {
-    fail "no clock latency for $name"
+  foreach tag {ss tt ff} {
+    if {[dict get $early $tag] > [dict get $late $tag]} {
+      fail "$tag minimum latency of $name above its maximum"
+    }
   }
 }
 
