@@ -102,31 +102,64 @@ ci-flow: $(BUILD)/global_place/done
 
 # HAND-OFF VIEWS
 # From the routed block into $(BUILD)/handoff: the merged GDS, the abstract, both netlists, a
-# timing model and parasitics for each corner, and the constraints by mode. Each corner is
-# written in a session of its own, from copies of the constraints without their input drivers,
-# so that the clock port's driver is not counted into every arc. Logs, those copies and the
-# reports of the checks go to $(BUILD)/handoff_run.
+# timing model and parasitics for each corner, the constraints by mode, and the three rule
+# reports with the reserved tracks they were judged on. Each corner is written in a session of
+# its own, from copies of the constraints without their input drivers, so that the clock port's
+# driver is not counted into every arc. Logs, those copies and the reports of the checks go to
+# $(BUILD)/handoff_run.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_RUN = $(BUILD)/handoff_run
 VIEW_SCRIPTS = $(wildcard flow/views_*.tcl) $(S)/views.tcl scripts/check_views.tcl scripts/check_netlist.tcl
+RULE_REPORTS = $(addprefix $(BUILD)/eco/rule_,reserved_tracks.rpt clock_trunks.rpt padding.rpt)
 view = $(1) > $(HANDOFF_RUN)/$(2).log 2>&1 || { tail -20 $(HANDOFF_RUN)/$(2).log; exit 1; }
+
+# The merged layout holds one top cell, named as the block, over the die of the routed DEF, and
+# every cell in it has shapes except the memories, which the kit gives as abstracts only.
+define check_gds
+import re, sys
+import klayout.db as db
+gds, def_file, top, allowed = sys.argv[1:5]
+layout = db.Layout()
+layout.read(gds)
+tops = [cell.name for cell in layout.top_cells()]
+die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", open(def_file).read(), re.M)
+die = [int(value) / 1000 for value in die.groups()]
+empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
+box = layout.cell(top).dbbox() if layout.cell(top) else None
+print("top cells", tops, "extent", box, "die", die, "cells", layout.cells(), "without shapes", empty)
+faults = []
+if tops != [top]:
+    faults.append("top cells %s, not %s" % (tops, top))
+if box is None or max(abs(a - b) for a, b in zip([box.left, box.bottom, box.right, box.top], die)) > 0.001:
+    faults.append("extent %s differs from the die %s" % (box, die))
+if [name for name in empty if not re.fullmatch(allowed, name)]:
+    faults.append("cells without shapes: %s" % empty)
+print("\n".join("FAIL " + fault for fault in faults) or "gds: pass")
+sys.exit(1 if faults else 0)
+endef
+export check_gds
 
 .PHONY: views
 views: $(HANDOFF_RUN)/done
-$(HANDOFF_RUN)/done: $(BUILD)/final/$(TOP).gds $(VIEW_SCRIPTS) $(SDC)
+$(HANDOFF_RUN)/done: $(BUILD)/final/$(TOP).gds $(BUILD)/eco/done $(VIEW_SCRIPTS) $(SDC) flow/rule_reports.tcl $(S)/rules.tcl
 	@echo "== views"
-	rm -rf $(HANDOFF) $(HANDOFF_RUN) && mkdir -p $(HANDOFF) $(HANDOFF_RUN)/model_sdc
+	rm -rf $(HANDOFF) $(HANDOFF_RUN) && mkdir -p $(HANDOFF)/rules $(HANDOFF_RUN)/model_sdc
 	@date +%s > $(HANDOFF_RUN)/started
 	cp $(BUILD)/final/$(TOP).gds $(HANDOFF)/
+	$(call view,python3 -c "$$check_gds" $(HANDOFF)/$(TOP).gds $(BUILD)/final/$(TOP).def $(TOP) 'fakeram.*',check_gds)
 	for file in $(SDC); do sed '/^ *set_driving_cell/d' $$file > $(HANDOFF_RUN)/model_sdc/$$(basename $$file); done
 	! grep -l set_driving_cell $(HANDOFF_RUN)/model_sdc/*.sdc
 	$(call view,$(LAYOUT) flow/views_abstract.tcl,abstract)
 	$(call view,$(LAYOUT) flow/views_netlist.tcl,netlist)
 	for corner in slow typical fast; do $(call view,VIEW_CORNER=$$corner $(LAYOUT) flow/views_timing.tcl,timing_$$corner); done
 	for mode in func shift; do $(call view,VIEW_MODE=$$mode $(LAYOUT) flow/views_sdc.tcl,sdc_$$mode); done
+	$(MAKE) --no-print-directory rule-reports
+	cp $(RULE_REPORTS) $(BUILD)/rules/reserved_tracks.txt $(HANDOFF)/rules/
 	$(call view,$(LAYOUT) scripts/check_views.tcl,check_views)
-	for kind in logical physical; do $(call view,VIEW_NETLIST=$$kind $(LAYOUT) scripts/check_netlist.tcl,check_netlist_$$kind); done
-	@cat $(HANDOFF_RUN)/check_views.rpt
+	for tag in ss tt ff; do $(call view,VIEW_NETLIST=logical VIEW_SPEF=$$tag $(LAYOUT) scripts/check_netlist.tcl,check_netlist_$$tag); done
+	$(call view,VIEW_NETLIST=physical $(LAYOUT) scripts/check_netlist.tcl,check_netlist_physical)
+	$(call unmatched_constraints,$(HANDOFF_RUN)/check_netlist_*.log)
+	@cat $(HANDOFF_RUN)/check_gds.log $(HANDOFF_RUN)/check_views.rpt $(addprefix $(HANDOFF_RUN)/scan_enable_,ss.rpt tt.rpt ff.rpt)
 	@echo "views took $$(( $$(date +%s) - $$(cat $(HANDOFF_RUN)/started) )) s" | tee $(HANDOFF_RUN)/time.txt
 	@touch $@
 

@@ -30,3 +30,40 @@ file mkdir [file dirname $liberty]
 write_timing_model -library_name ${top}_$corner_tag($corner) -cell_name $top $liberty
 
 report_clock_latency > $build/handoff_run/latency_$corner_tag($corner).rpt
+
+# SCAN ENABLE TREE
+# Earliest and latest arrival of scan_en at the scan enables of the flops and clock gates, from
+# the pin with no slew, for the chip's budget in the shift mode. The functional constraints hold
+# scan_en at 0, so it is released here and given an input delay of 0.
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0 -clock clk_core [get_ports scan_en]
+set report [open $build/handoff_run/scan_enable_$corner_tag($corner).rpt w]
+set unreached {}
+foreach {kind pattern} {flops SDF* "clock gates" ICG*} {
+  set early {}
+  set late {}
+  set enables [get_pins -of_objects [get_cells -filter "ref_name =~ $pattern"] -filter "name == SE"]
+  foreach pin $enables {
+    with_output_to_variable text {report_arrival -digits 3 $pin}
+    if {![regexp {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+) f ([-0-9.]+):([-0-9.]+)} $text -> rise_early rise_late fall_early fall_late]} {
+      lappend unreached [get_full_name $pin]
+      continue
+    }
+    lappend early [expr {min($rise_early, $fall_early)}]
+    lappend late [expr {max($rise_late, $fall_late)}]
+  }
+  if {![llength $enables]} {
+    lappend unreached "no $kind found"
+  }
+  if {![llength $early]} continue
+  puts $report [format "scan_en to %s at %s: %d enables, earliest %.1f ps, latest %.1f ps" \
+    $kind $corner_tag($corner) [llength $enables] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+puts $report "not reached: [llength $unreached]"
+foreach pin [lrange $unreached 0 19] {
+  puts $report "  $pin"
+}
+close $report
+if {[llength $unreached]} {
+  error "scan_en does not reach [llength $unreached] scan enables, such as [lindex $unreached 0]"
+}
