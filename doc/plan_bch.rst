@@ -99,6 +99,37 @@ reads rows 0 to 119. Words 478 and 479 of row 119 are LDPC parity and are ignore
   pipeline with a flag of their own, and the word register keeps its data.
 - The selected word is registered (the word register) before any logic uses it.
 
+A drain reads its store in exactly this sequence, with cycle 0 the cycle of ``drain_start`` as
+in the drain sequence above, ``K = 64 / CHIEN_WIDTH``, and ``P`` the first read of pass 2 (992
+at a width of 64, 1,471 at 32):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - phase
+     - reads
+   * - 0
+     - start
+     - none
+   * - 1 to 478
+     - pass 1
+     - payload word ``c - 1`` in cycle ``c``
+   * - 479 to ``P - 1``
+     - locators and root search
+     - none
+   * - ``P`` to ``P + 477 K``
+     - pass 2
+     - payload word ``w`` in cycle ``P + K w``, none in the cycles between
+   * - ``P + 477 K + 1`` to ``P + 477 K + 5``
+     - end of the payload
+     - none, with ``drain_done`` in the last of these cycles
+
+A read of payload word ``w`` is a read of row ``r = w / 4``, on macro A of the store for an even
+row and macro B for an odd one, at address ``r / 2``. Each pass therefore reads rows 0 to 118
+four times and row 119 twice, 478 reads, and a drain makes 956 reads of its store and no
+write. Outside the two passes ``q_read`` is low.
+
 Syndromes
 ~~~~~~~~~
 

@@ -845,6 +845,171 @@ module baskunchak_fec_tb;
     end
   end
 
+  // DRAIN READS
+  // With +drain_reads, each drain that shows pay_sof is held to the specification's read sequence
+  // at the pins of its store's macros, once its drain_done cycle is in the access log. The pins
+  // are logged by probes bound to the macros (tb/frame_store_probe.sv), which the sign-off's
+  // bench may not contain, so tools/drain_reads.sh compiles them in. Cycle 0 is the cycle of
+  // drain_start, first_word_delay() cycles before pay_sof. A drain within reach of a core reset
+  // is left out, since the reset may cut it short.
+  bit      drain_reads = 1'b0;
+  int      drains_checked = 0;
+  int      drains_cut = 0;
+  realtime drain_sof_times [$];
+
+  function automatic int pass2_first_read();
+    return (chien_width == 64) ? 992 : 1471;
+  endfunction
+
+  function automatic int pass2_last_read();
+    return pass2_first_read() + (64 / chien_width) * (PAYLOAD_WORDS - 1);
+  endfunction
+
+  function automatic int drain_done_cycle();
+    return pass2_last_read() + 5;
+  endfunction
+
+  // Macro within the store (0 for even rows) and address as one number, with 128 added for a write
+  function automatic int row_key(int row);
+    return 64 * (row % 2) + row / 2;
+  endfunction
+
+  function automatic int access_key(macro_access_t access);
+    return 64 * (access.macro % 2) + access.address + 128 * access.write;
+  endfunction
+
+  function automatic string drain_phase(int cycle);
+    if (cycle == 0)
+      return "start";
+    if (cycle <= PAYLOAD_WORDS)
+      return "pass 1";
+    if (cycle < pass2_first_read())
+      return "locators and root search";
+    if (cycle <= pass2_last_read())
+      return "pass 2";
+    return "end of the payload";
+  endfunction
+
+  function automatic void check_drain_reads(realtime sof_time);
+    int      expected_row [int];
+    int      expected_key [int];
+    bit      matched [int];
+    int      score [4];
+    int      store;
+    int      cycle;
+    int      key;
+    int      extra;
+    int      extra_by_phase [string];
+    int      missing;
+    string   access_kind;
+    string   phases;
+    string   summary;
+    int      reads [2];
+    string   messages [$];
+    string   message_phases [$];
+    bit      phase_shown [string];
+    realtime start_time;
+
+    // EXPECTED READS
+    for (int w = 0; w < PAYLOAD_WORDS; w++) begin
+      expected_row[1 + w] = w / 4;
+      expected_row[pass2_first_read() + (64 / chien_width) * w] = w / 4;
+    end
+    foreach (expected_row[c])
+      expected_key[c] = row_key(expected_row[c]);
+
+    // DRAINING STORE
+    // The store with the most accesses on the expected reads; every other access on it is an error
+    score = '{default: 0};
+    foreach (macro_accesses[i]) begin
+      cycle = drain_cycle(macro_accesses[i].edge_time, sof_time);
+      key = access_key(macro_accesses[i]);
+      if (cycle >= 0 && cycle <= drain_done_cycle() && expected_key.exists(cycle) && expected_key[cycle] == key)
+        score[macro_accesses[i].macro / 2]++;
+    end
+    store = 0;
+    for (int s = 1; s < 4; s++) begin
+      if (score[s] > score[store])
+        store = s;
+    end
+
+    // ACCESSES OF THE DRAIN
+    extra = 0;
+    reads = '{default: 0};
+    foreach (macro_accesses[i]) begin
+      cycle = drain_cycle(macro_accesses[i].edge_time, sof_time);
+      if (macro_accesses[i].macro / 2 != store || cycle < 0 || cycle > drain_done_cycle())
+        continue;
+      key = access_key(macro_accesses[i]);
+      if (expected_key.exists(cycle) && expected_key[cycle] == key && !matched.exists(cycle)) begin
+        matched[cycle] = 1'b1;
+        reads[cycle < pass2_first_read() ? 0 : 1]++;
+      end else begin
+        extra++;
+        if (!extra_by_phase.exists(drain_phase(cycle)))
+          extra_by_phase[drain_phase(cycle)] = 0;
+        extra_by_phase[drain_phase(cycle)]++;
+        if (macro_accesses[i].write)
+          access_kind = "written";
+        else
+          access_kind = "read";
+        messages.push_back($sformatf("FS%0d macro %s address %0d %s in cycle %0d (%s)%s", store,
+                                     (macro_accesses[i].macro % 2) ? "B" : "A", macro_accesses[i].address,
+                                     access_kind, cycle, drain_phase(cycle),
+                                     expected_key.exists(cycle) ? "" : ", where no access is specified"));
+        message_phases.push_back(drain_phase(cycle));
+      end
+    end
+    missing = 0;
+    foreach (expected_row[c]) begin
+      if (!matched.exists(c)) begin
+        missing++;
+        messages.push_back($sformatf("FS%0d row %0d not read in cycle %0d (%s)", store, expected_row[c], c,
+                                     drain_phase(c)));
+        message_phases.push_back({"missing in ", drain_phase(c)});
+      end
+    end
+
+    drains_checked++;
+    if (extra == 0 && missing == 0)
+      return;
+    start_time = sof_time - real'(first_word_delay()) * core_ns;
+    // The first error of each phase
+    foreach (messages[i]) begin
+      if (!phase_shown.exists(message_phases[i])) begin
+        phase_shown[message_phases[i]] = 1'b1;
+        fail($sformatf("drain from %0.3f ns: %s", start_time, messages[i]));
+      end
+    end
+    phases = "";
+    foreach (extra_by_phase[phase])
+      phases = {phases, $sformatf(", %0d in %s", extra_by_phase[phase], phase)};
+    summary = $sformatf("drain from %0.3f ns on FS%0d: %0d and %0d reads in passes 1 and 2 as specified, %0d missing",
+                        start_time, store, reads[0], reads[1], missing);
+    $error("%s, %0d other accesses%s", summary, extra, phases);
+  endfunction
+
+  // An access logged at a rising edge belongs to the cycle that the edge ends
+  function automatic int drain_cycle(realtime edge_time, realtime sof_time);
+    return first_word_delay() + int'((edge_time - sof_time - low_half(core_ns)) / core_ns);
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (drain_reads && core_checking && pay_valid === 1'b1 && pay_sof === 1'b1)
+      drain_sof_times.push_back($realtime);
+    while (drain_sof_times.size() > 0 &&
+           $realtime > drain_sof_times[0] + real'(drain_done_cycle() - first_word_delay() + 1) * core_ns) begin
+      if (assert_cycles > drain_done_cycle() + 16)
+        check_drain_reads(drain_sof_times[0]);
+      else
+        drains_cut++;
+      void'(drain_sof_times.pop_front());
+    end
+    while (macro_accesses.size() > 0 &&
+           macro_accesses[0].edge_time < $realtime - real'(drain_done_cycle() + 16) * core_ns)
+      void'(macro_accesses.pop_front());
+  end
+
   // RESET CONTROL
   realtime core_assert_time = -1.0e9;
   realtime core_release_time = -1.0e9;
@@ -2577,6 +2742,7 @@ module baskunchak_fec_tb;
     if (chien_width != 64 && chien_width != 32)
       fail($sformatf("+chien_width=%0d, the design allows 64 or 32", chien_width));
     trace_ring = $test$plusargs("trace_ring");
+    drain_reads = $test$plusargs("drain_reads");
     void'($urandom(seed));
     $display("NOTE test %s seed %0d clk_core %0.3f ns clk_lane %0.3f ns clk_ring %0.3f ns", test_name, seed, core_ns,
              lane_ns, ring_ns);
@@ -2597,6 +2763,8 @@ module baskunchak_fec_tb;
     clocks_on = 1'b1;
     if (error_count == 0) begin
       reset_all();
+      if (drain_reads && frame_probes != 8)
+        fail($sformatf("+drain_reads with %0d frame store probes bound, 8 macros expected", frame_probes));
       detect_configuration();
       check_reset_registers();
       wait_sweep_done();
@@ -2671,6 +2839,10 @@ module baskunchak_fec_tb;
     finished = 1'b1;
     $display("NOTE %0d records taken, %0d payload cycles, %0d ring words forwarded, %0d errors", records_taken,
              pay_valid_cycles, forwarded_words, error_count);
+    if (drain_reads)
+      $display("NOTE store reads checked on %0d drains, %0d left out at core resets", drains_checked, drains_cut);
+    else
+      $display("NOTE store reads not checked, which needs +drain_reads and the frame store probes");
     if (completed && error_count == 0) begin
       $display("BENCH PASS");
     end else begin

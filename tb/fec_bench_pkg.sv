@@ -85,6 +85,18 @@ package fec_bench_pkg;
     return word;
   endfunction
 
+  // FRAME STORE MACRO ACCESSES
+  // Filled by the probes bound into the frame store macros, one entry for each enabled cycle
+  typedef struct {
+    realtime edge_time;
+    int      macro;
+    bit      write;
+    int      address;
+  } macro_access_t;
+
+  macro_access_t macro_accesses [$];
+  int            frame_probes = 0;
+
   // RECORD HELPERS
   function automatic logic [127:0] with_tag(logic [127:0] record, int sequence_number, bit framing, bit dropped);
     logic [127:0] result;
