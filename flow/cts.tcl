@@ -107,7 +107,7 @@ set_propagated_clock [all_clocks]
 
 # REPAIR
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 # The memories want 50 ps of hold at every corner. Delay cells, barred elsewhere with the other
 # sub-unit cells, cover that with fewer cells than buffers do.
 unset_dont_use $hold_cells

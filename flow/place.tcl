@@ -25,7 +25,7 @@ detailed_placement
 
 # TIMING REPAIR
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 

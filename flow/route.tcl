@@ -24,7 +24,7 @@ source $build/rules/padding.tcl
 # GLOBAL ROUTE AND REPAIR
 global_route -congestion_report_file $out_dir/congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
