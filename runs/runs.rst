@@ -70,3 +70,13 @@ figure was not measured. The record of each run is the file named in the first c
      - 0
      - 50,334
      - 8,269
+   * - :doc:`06_surviving_mutants`
+     - 1 column, 64, drain read check (152372e)
+     - mutants check
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

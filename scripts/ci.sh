@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Landing checks: code table, model, committed cases, sign-off function group, four-state run,
-# the flow through global placement with its checks, equivalence and the early sign-off.
+# drain reads, the flow through global placement with its checks, equivalence and the early
+# sign-off.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -42,6 +43,11 @@ xcheck_planted() {
   grep -q "XCHECK UNKNOWN ring_out_valid" "$out/xcheck_planted.txt"
 }
 
+drain_reads_planted() {
+  ! bash tools/drain_reads.sh --plant > "$out/drain_reads_planted.txt" 2>&1 &&
+  grep -q "drain from .* other accesses" "$out/drain_reads_planted.txt"
+}
+
 signoff_function() {
   local checks=lock,design,bench,coverage,mutants
   signoff run signoff/baskunchak_fec.toml --only "$checks" --out "$out/signoff_function"
@@ -59,6 +65,8 @@ step cases_regenerated regenerate_cases
 step signoff_function signoff_function
 step four_state bash tools/xcheck.sh
 step four_state_planted xcheck_planted
+step drain_reads bash tools/drain_reads.sh
+step drain_reads_planted drain_reads_planted
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make --no-print-directory ci-flow
