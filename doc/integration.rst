@@ -4,8 +4,15 @@ Integration notes
 Baskunchak-FEC is delivered as one hardened block, ``baskunchak_fec``, laid out flat on ASAP7
 with its signals on M1 to M7 and its supply straps on M8 and M9. The chip places sixteen
 copies, one for each OTU2e lane. These notes give what the chip needs to place, connect, time
-and test a copy. The ports and registers are specified in :doc:`interface`, and the floorplan,
-power grid and clock trees of the block in :doc:`plan_floorplan`.
+and test the copies. The ports and registers are specified in :doc:`interface`, and the
+floorplan, power grid and clock trees of the block in :doc:`plan_floorplan`.
+
+The block signed off in run 05, the whole sign-off of commit 1e885b0 from a clean checkout
+that gave ``SIGNOFF PASS`` (run record "BCH change, ECO stage and power grid: first SIGNOFF
+PASS"). Every figure below names the run that made it. Figures marked "build 6d46036" come
+from ``make views`` on a clean checkout of commit 6d46036 at four threads, which is not a
+recorded run. Its layout inputs are those of run 05, and the release run's figures take their
+place.
 
 Hand-off views
 --------------
@@ -13,49 +20,88 @@ Hand-off views
 ``make views`` builds the routed block where it is out of date and writes the views into
 ``build/handoff`` (``$(BUILD)/handoff`` when ``BUILD`` is given on the command line). Logs,
 the copies of the constraints used for the timing models and the reports of the checks go to
-``build/handoff_run``. ``make signoff`` builds the views too.
+``build/handoff_run``. ``make signoff`` builds the views too. None of the view files is
+committed. On build 6d46036 the whole target took 11 minutes from a clean checkout, of which
+the views and their checks took 176 s. The rule script that derives the manufacturability
+rules is ``flow/rules.tcl`` with its settings in ``flow/settings/rules.tcl``, and
+``flow/rule_reports.tcl`` writes its three reports.
 
 .. list-table::
    :header-rows: 1
 
-   * - file
-     - content
-     - size
-   * - ``baskunchak_fec.gds``
-     - merged layout of the routed and filled block
-     - 127 MB
-   * - ``baskunchak_fec.lef``
-     - abstract, ``CLASS BLOCK``, with the reserved M6 and M7 tracks open
-     - 1.6 MB
-   * - ``baskunchak_fec.v``
-     - netlist without taps, fill and decap cells (59,688 instances)
-     - 10.6 MB
-   * - ``baskunchak_fec_physical.v``
-     - netlist of every instance with its supply connections (205,482 instances), for
-       layout-versus-schematic
-     - 22 MB
-   * - ``lib/baskunchak_fec_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - view
+     - file in ``build/handoff``
+     - made by
+     - the check of ``make views`` compares it with
+     - size, build 6d46036
+   * - layout
+     - ``baskunchak_fec.gds``
+     - ``make gds`` (KLayout merge of the routed DEF), copied by ``make views``
+     - the routed DEF, with one top cell ``baskunchak_fec`` whose extent is the die and no
+       cell without shapes but the three memories
+     - 152 MB
+   * - abstract
+     - ``baskunchak_fec.lef``
+     - ``flow/views_abstract.tcl``
+     - the routed DEF's die, the port table of :doc:`interface` (every port bit and its
+       edge), the reserved tracks of the rules stage (each open), M9 supply pins, and M1 to
+       M5 closed but for the pins
+     - 1.2 MB
+   * - timing models, SS, TT and FF
+     - ``lib/baskunchak_fec_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``flow/views_timing.tcl``, one corner a session
+     - the port table of :doc:`interface` (pins, directions and the clock of each output), the
+       functional periods (clock-to-output below them, a setup arc on every clocked input but
+       ``scan_en``), and each other (clock-to-output and clock latency faster at FF than at
+       TT, and at TT than at SS)
      - 1.0 MB each
-   * - ``spef/baskunchak_fec_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - extracted parasitics of the routed block
-     - 118 MB each
-   * - ``sdc/baskunchak_fec_func.sdc``, ``_shift.sdc``
-     - constraints of the functional and the scan shift mode
-     - 171 kB each
+   * - logical netlist
+     - ``baskunchak_fec.v``
+     - ``flow/views_netlist.tcl``
+     - the routed database's instance and port counts less taps, fill and decap, linked
+       against the kit's cells and the memories
+     - 10.6 MB, 59,091 instances
+   * - physical netlist, with supply connections
+     - ``baskunchak_fec_physical.v``
+     - ``flow/views_netlist.tcl``
+     - the routed database's instance and port counts, linked in the same way
+     - 21.8 MB, 203,381 instances
+   * - parasitics, SS, TT and FF
+     - ``spef/baskunchak_fec_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - ``flow/views_timing.tcl``
+     - the logical netlist, with every net that has a load annotated and none in part
+     - 120 MB each
+   * - constraints, functional and shift mode
+     - ``sdc/baskunchak_fec_func.sdc``, ``_shift.sdc``
+     - ``flow/views_sdc.tcl``
+     - the logical netlist (every object found), the committed mode's three clock periods,
+       and :doc:`interface` (``scan_en`` held at 0 in the functional mode)
+     - 170 kB each
+   * - rule reports
+     - ``rules/rule_reserved_tracks.rpt``, ``rule_clock_trunks.rpt``, ``rule_padding.rpt``
+     - ``make rule-reports`` on the ECO stage's database, copied by ``make views``
+     - zero violations in each
+     - under 1 kB
+   * - reserved tracks
+     - ``rules/reserved_tracks.txt``
+     - ``flow/rules.tcl`` in the rules stage
+     - none, since it is the reference of the abstract check and of the reserved track report
+     - 18 kB
 
-Sizes are those of the latest build. The views are made as follows:
+The views are made as follows:
 
-- The abstract is the router's abstract of the routed database. It obstructs M6 and M7 over
-  the whole block, so we write those two layers again as the die less a band around every
-  reserved track (see `Reserved tracks`_).
+- The abstract starts from the router's abstract of the routed database, which obstructs
+  M1 to M5 only where the block has metal and M6 and M7 over the whole block. We write M1 to
+  M5 again as the whole die less a hole of the layer's spacing around each pin, and M6 and M7
+  as the die less a band around every reserved track (see `Reserved tracks`_). The chip can
+  therefore reach every pin from outside the block and cross the block only where these
+  notes allow.
 - Each timing model is written in a session of its own, with only that corner's libraries
   and that corner's extracted wires loaded. With several corners loaded, every model would get
   the slow clock-to-output. The constraints are a copy of the functional mode without its
   ``set_driving_cell`` lines, so the driver of the clock port is not counted into every arc.
 - The models carry the block's derates (5% on cells and nets, 10% on the memories, which
   have a typical view only). The chip should not derate the block's instances again.
-  Figures through a memory at SS and FF rest on its typical view and are estimates.
 - In the functional mode ``scan_en`` is held at 0, so it has no arc in the models. The
   ``scan_in`` ports keep their setup and hold checks against their chain's clock.
 - The kit has one set of extraction rules, so the three SPEF files hold the same extraction.
@@ -66,22 +112,31 @@ Sizes are those of the latest build. The views are made as follows:
   of their clock (``-reference_pin``). Times are in ps and capacitances in fF.
 - The memories are the kit's abstract macros and have no layout, so the merged GDS has none
   for them either. The chip's own merge must allow for that, as the block's does.
+- The rule reports are those of the ECO stage's database, before fill and decap cells are
+  added. On build 6d46036 the three reports also read zero on the filled database.
 
-``make views`` fails unless its checks pass. They read the views back and compare them with
-the routed block and with :doc:`interface`: the size of the abstract against the die, the edge
-of every port, the supply pins on M9, every reserved track free of obstruction, every port in
-each model with the direction of the interface, a clock-to-output arc on every output from the
-clock of its interface and below that clock's period, a setup arc on every clocked input but
-``scan_en``, clock-to-output and clock latency faster at FF than at TT and at TT than at SS,
-and both netlists linked against the kit with the routed block's instance and port counts.
-They were seen to fail on a copy of the views with one pin moved off its edge, one reserved
-track covered and the SS model in place of the FF one, and on a netlist with an unknown cell.
+``make views`` stops at the first check that fails. The checks of the views were seen to fail
+on copies of the views from build 6d46036, each with one fault planted:
+
+- the GDS with its top cell renamed (``make views`` itself stopped), and with the shapes of
+  one cell removed
+- the abstract with one reserved M7 track covered, with one pin moved off its edge, and the
+  router's abstract in place of the written one (M1 to M5 open, pins under obstructions)
+- the SS timing model in place of the FF one
+- the SS parasitics with one net left out
+- the functional constraints with another clock period, without the hold on ``scan_en``,
+  and with a reference pin that does not exist
+- the physical netlist with an unknown cell
+- ``scan_en`` cut from its buffer tree, which stops the timing model's session (see `Scan`_)
 
 Size and pins
 -------------
 
-The die is 261.522 by 187.920 um, with the origin at its lower left corner. The core inside it
-is 257.526 by 184.140 um. Every pin is a 24 by 84 nm shape on the die edge.
+The block's outline is 261.522 by 187.920 um, with the origin at its lower left corner, and
+the core inside it is 257.526 by 184.140 um. Both are frozen with the RTL (:doc:`plan`, RTL
+freeze). Sixteen copies take 0.786 mm2 of the die before the space between them. Every pin is
+a 24 by 84 nm shape on the outline, on M4 on the west and east edges and on M5 on the north
+and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -90,33 +145,50 @@ is 257.526 by 184.140 um. Every pin is a 24 by 84 nm shape on the die edge.
      - edge
      - layer
      - bits
-     - stretch of the edge
+     - stretch of the edge, build 6d46036
    * - lane input, ``clk_lane``, ``rst_lane_n``
      - west
      - M4
      - 68
-     - between the two memory banks
+     - y = 54.636 to 85.836 um, between the two memory banks
    * - payload and records
      - east
      - M4
      - 198
-     - below the histogram memory
+     - y = 37.068 to 55.980 um, below the histogram memory
    * - register ring, ``clk_ring``, ``rst_ring_n``
      - north
      - M5
      - 100
-     - between the north memory bank and the record FIFO
-   * - ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - x = 221.868 to 231.948 um, between the north memory bank and the record FIFO
+   * - ``rst_core_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - M5
-     - 35
-     - east of the south memory bank; ``clk_core`` at the middle of the edge
+     - 34
+     - x = 189.036 to 255.468 um, east of the south memory bank
+   * - ``clk_core``
+     - south
+     - M5
+     - 1
+     - x = 130.764 um, the middle of the edge
+
+Placing sixteen copies
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every copy is placed in R0, with its origin on a multiple of 64 nm in x and y, so that its
+reserved tracks fall on the chip's M6 and M7 tracks (see `Reserved tracks`_). The bump pattern
+that the drop was judged with repeats every 40 um in x and y from the block's origin (see
+`Power`_). A copy keeps its signed-off drop when the chip's bumps lie at those positions
+relative to its origin, and copies whose origins are a multiple of 40 um apart see the same
+bumps. 40 um is a multiple of 64 nm, so both conditions hold together. The smallest pitch
+that keeps them is 280 um in x and 200 um in y, which leaves 18.478 um and 12.080 um between
+neighbouring copies for the chip's wires to the pins.
 
 Power
 -----
 
 The block has one supply, VDD and VSS, with no ring of its own. Its straps are 1.6 um wide,
-horizontal on M8 and vertical on M9, and run to the die edge. On M8 the two nets alternate
+horizontal on M8 and vertical on M9, and run to the outline. On M8 the two nets alternate
 every 5 um. On M9 each net has a pair of straps 5 um apart in every 20 um.
 
 .. list-table::
@@ -135,22 +207,55 @@ every 5 um. On M9 each net has a pair of straps 5 um apart in every 20 um.
 The M9 straps are the block's supply pins, at full height. The abstract also lists the ends of
 the M8 straps at the west and east edges as pin shapes, which the chip need not use. The chip
 must connect VDD and VSS to the M9 straps of every copy from its bumps above the block, since
-the block draws all of its current through them. The sign-off judges the static drop inside the
-block with bumps on a 40 um checkerboard (:doc:`plan`, Power feed): VDD on the straps at
-x = 36.998 + 40 k um and VSS on those at x = 26.998 + 40 k um. A bump map no coarser than this,
-with each bump on the first strap of a pair, keeps the block's own drop as signed off. The
-chip's drop from its supply to the bumps adds to the block's, so the two must fit the
-specification's 2% per rail together.
+the block draws all of its current through them.
 
-Over the block the chip may route only where the abstract leaves a layer open: on the
-reserved M6 and M7 tracks, and on M8 and M9 between the straps.
+The sign-off judged the static drop inside the block with bumps on a 40 um checkerboard
+(:doc:`plan`, Power feed), each feeding its strap at three points 6 um apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - bumps on the M9 straps at x
+     - rows at y
+     - bumps
+   * - VDD
+     - 36.998 + 40 k um, k = 0 to 5
+     - 20, 60, 100, 140 and 180 um
+     - 30
+   * - VSS
+     - 26.998 + 40 k um, k = 0 to 5
+     - 40, 80, 120 and 160 um
+     - 24
+
+A bump map no coarser than this, with each bump on the first strap of a pair, keeps the block's
+own drop as signed off. The specification's limit of 2% per rail is shared between the block
+and the chip's grid, since their drops add. The chip's grid may take what the block leaves,
+measured at the bumps over each copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's own drop, run 05
+     - left for the chip's grid
+   * - VDD
+     - 1.03%
+     - 0.97%
+   * - VSS
+     - 0.77%
+     - 1.23%
+
+The drop was computed with the sign-off's power at the workload, 58.3 mW for the block (run
+05), of which 48.3 mW is in the memories, so sixteen copies draw about 0.93 W. The memories'
+share rests on their typical views and the specification's stated power (see `Memories`_).
 
 Reserved tracks
 ---------------
 
 Every fourth M6 and M7 track is reserved for the chip's lane buses crossing the block. The flow
-takes the tracks from the block's own track grid, which follows the platform's: M6 horizontal
-and M7 vertical, both at a 64 nm pitch from 16 nm off the origin. Counting from the first
+takes the tracks from the block's own track grid, which follows the platform's. M6 is
+horizontal and M7 vertical, both at a 64 nm pitch from 16 nm off the origin. Counting from the first
 track, every fourth one is reserved.
 
 .. list-table::
@@ -173,10 +278,14 @@ track, every fourth one is reserved.
      - 1,022
 
 The block keeps every shape of its own, supply included, at least the layer's spacing (32 nm)
-from a reserved wire of 32 nm, and the routed block's rule report counts zero shapes there.
-The abstract leaves a band of 96 nm open around each reserved track and obstructs the rest of
-M6 and M7. A chip wire on a reserved track then keeps the layer's spacing from the
-obstruction.
+from a reserved wire of 32 nm, and the routed block's rule report counts zero shapes there
+(run 05, and build 6d46036). The abstract leaves a band of 96 nm open around each reserved
+track and obstructs the rest of M6 and M7. A chip wire on a reserved track then keeps the
+layer's spacing from the obstruction.
+
+Over the block the chip may route only on the reserved M6 and M7 tracks and on M8 and M9
+between the block's straps, where the abstract leaves the layers open. M1 to M5 are closed
+over the whole block but for the pins.
 
 The reserved tracks meet the chip's tracks only if the copy's origin lies on the chip's grid.
 With the platform's grid at the chip, a copy in R0 must have its origin on a multiple of 64 nm
@@ -188,7 +297,8 @@ Clocks
 ------
 
 Each clock has its own tree inside the block, and its pin is the tree's only entry. The three
-clocks are asynchronous to each other, and the chip may run them with any phase.
+clocks are asynchronous to each other, and the chip may run them with any phase in the
+functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -202,25 +312,26 @@ clocks are asynchronous to each other, and the chip may run them with any phase.
    * - ``clk_core``
      - 1.176 ns
      - M5, south edge, x = 130.764 um
-     - 198 to 275 ps
-     - 152 to 218 ps
-     - 126 to 187 ps
+     - 206 to 280 ps
+     - 157 to 218 ps
+     - 130 to 183 ps
    * - ``clk_lane``
      - 5.767 ns
-     - M4, west edge, y = 72.588 um
-     - 75 to 93 ps
-     - 59 to 71 ps
-     - 50 to 59 ps
+     - M4, west edge, y = 72.204 um
+     - 131 to 147 ps
+     - 102 to 113 ps
+     - 85 to 94 ps
    * - ``clk_ring``
      - 10.0 ns
-     - M5, north edge, x = 231.372 um
-     - 52 to 57 ps
-     - 40 to 44 ps
-     - 33 to 37 ps
+     - M5, north edge, x = 230.412 um
+     - 51 to 56 ps
+     - 39 to 43 ps
+     - 33 to 36 ps
 
-The latencies are the models' earliest and latest clock arrival at the registers, with the
-block's derates and no slew at the pin. The chip's tree should deliver each clock to the
-block's pin that much ahead of its own registers on the paths to and from the block.
+The pin positions and latencies are from build 6d46036. The latencies are the models' minimum
+and maximum clock tree paths for a rising edge with no slew at the pin, which include the
+block's derates. The chip's tree should deliver each clock to the block's pin that much ahead
+of its own registers on the paths to and from the block.
 
 Port budgets
 ------------
@@ -238,7 +349,7 @@ except ``rec_ready``, which is the load enable of the record output register.
      - clock
      - input delay, max
      - output delay, max
-     - clock-to-output in the models, SS
+     - clock-to-output in the models, SS, build 6d46036
    * - ``lane_valid``, ``lane_sof``, ``lane_data``
      - ``clk_lane``
      - 2.9 ns
@@ -248,12 +359,12 @@ except ``rec_ready``, which is the load enable of the record output register.
      - ``clk_core``
      - \-
      - 0.47 ns
-     - 362 to 460 ps
+     - 414 to 500 ps (with the record outputs)
    * - ``rec_valid``, ``rec_data``
      - ``clk_core``
      - \-
      - 0.59 ns
-     - 362 to 460 ps
+     - 414 to 500 ps (with the payload outputs)
    * - ``rec_ready``
      - ``clk_core``
      - 0.59 ns
@@ -268,12 +379,17 @@ except ``rec_ready``, which is the load enable of the record output register.
      - ``clk_ring``
      - \-
      - 5.5 ns
-     - 186 to 213 ps
+     - 204 to 229 ps
    * - ``scan_in``, ``scan_out``
      - the chain's clock
      - 20% of the period
      - 20% of the period
-     - 464 to 636 ps (core chains)
+     - 487 to 773 ps (core chains), 433 to 651 ps (lane), 309 ps (ring)
+   * - ``scan_en``
+     - every clock, in the shift mode
+     - 20% of the period
+     - \-
+     - \-
    * - ``rst_core_n``, ``rst_lane_n``, ``rst_ring_n``
      - asynchronous
      - one period of the domain
@@ -282,16 +398,25 @@ except ``rec_ready``, which is the load enable of the record output register.
 
 The minimum input and output delay is 0 on every clocked port, so the chip may change an input
 right at the clock edge as the block's registers see it. In the shift mode every clock runs at
-10 ns and the same budgets hold, with 2 ns for the scan ports. The models' clock-to-output
-counts from the clock pin at 4 fF and no clock slew.
+10 ns and the same budgets hold, with 2 ns for the scan ports and ``scan_en``. The models'
+clock-to-output counts from the clock pin at 4 fF and no clock slew.
+
+Hold
+~~~~
+
+Hold inside the block at FF was +7.4 ps in run 05, judged with the specification's 10 ps of
+hold uncertainty and the block's derates (+29 ps at SS). Flat timing at the chip reads hold
+inside a block a few picoseconds worse than the block alone, and the 7.4 ps are all the margin
+that the block leaves for that difference. The chip's flat timing at FF should read each copy
+with the block's logical netlist and its FF parasitics, one corner a session.
 
 Resets
 ------
 
 Each domain has its own active-low reset, and the three are independent. The chip may assert
-and release them in any order and at any time, and a reset of one domain resets only that
-domain (see :doc:`interface`). Each reset enters one two-flop synchronizer and is otherwise
-synchronous, so its clock must run while it is asserted.
+and release them in any order and at any time. Each reset enters one two-flop synchronizer and
+is otherwise synchronous, so its clock must run while it is asserted. While a domain is in
+reset, every transfer on its ports is ignored (:doc:`interface`).
 
 .. list-table::
    :header-rows: 1
@@ -299,34 +424,71 @@ synchronous, so its clock must run while it is asserted.
    * - reset
      - pin
      - shortest assertion
-     - after release
+     - what the reset alone does at the ports
    * - ``rst_core_n``
      - south edge
      - 4 ``clk_core`` cycles (4.7 ns)
-     - The histogram is cleared in 256 core cycles. Ring requests to the node get an error
-       response until about 30 ns plus two ring cycles after the synchronized release. Lane
-       words are dropped until about four lane cycles after the release.
+     - ``pay_valid`` and ``rec_valid`` go low, with every other payload output at 0, and the
+       records waiting in the record FIFO are lost. Lane words are dropped until about four
+       lane cycles after the release, and the next codeword starts at the first ``lane_sof``
+       after that. The registers return to their reset values. The node forwards ring words
+       as usual, and requests to this node get an error response in their own slot until
+       about 30 ns plus two ring cycles after the synchronized release. The histogram is then
+       cleared in 256 core cycles, and its accesses get an error response until the sweep is
+       done.
    * - ``rst_lane_n``
      - west edge
      - 4 ``clk_lane`` cycles (23.1 ns)
-     - The next codeword starts at the first ``lane_sof`` after the release.
+     - Lane words are dropped with the partial codeword, and the next codeword starts at the
+       first ``lane_sof`` after the release. Decodes, payload, records and the ring carry on.
    * - ``rst_ring_n``
      - north edge
      - 4 ``clk_ring`` cycles (40 ns)
-     - The node forwards ring words again. The registers keep their values.
+     - ``ring_out_valid`` stays low and words arriving at ``ring_in`` are lost, so the ring is
+       broken at this node for the length of the reset. A request in progress is abandoned
+       without a response. The registers keep their values, and decoding, payload and
+       records carry on.
 
 At power-up the three resets must be asserted together, with every clock running, for at
 least the longest of these times. The reset handshake of the lane FIFO takes its known start
 from that (see :doc:`plan_datapath`).
 
+Register ring
+-------------
+
+The block holds one node of the chip's daisy-chained register ring, on ``clk_ring``. A ring
+word is 48 bits, ``{type[1:0], hop[5:0], address[7:0], data[31:0]}``, qualified by
+``ring_in_valid`` and ``ring_out_valid``. The register map and the response rules are in
+:doc:`interface`.
+
+- Addressing. A node claims a request that arrives with ``hop`` zero and forwards every other
+  request with ``hop`` less one, so ``hop`` counts the nodes between the ring's master and the
+  addressed node. With the sixteen copies chained one after another, the k-th copy after the
+  master (counting from 0) is reached with ``hop`` = k plus the number of other nodes ahead of
+  it. Responses pass every node unchanged. ``hop`` has six bits, so a ring holds at most 64
+  nodes that can be addressed.
+- Forwarding. Every word leaves a node exactly two ``clk_ring`` cycles (20 ns) after it
+  arrives, so sixteen copies in a row add 32 ring cycles to a lap of the ring.
+- Access. A claimed request leaves its slot empty. The request crosses into the core domain
+  and the response back through two-flop synchronizers in each direction, and the response
+  leaves in the first empty slot after the access completes, so the master must leave empty
+  slots behind its requests.
+- One request at a time. A request that finds the node busy with an earlier one, or the core
+  domain in reset, gets an error response in its own slot. The master must therefore wait for
+  the response of a node before it sends that node another request. Requests to different
+  nodes may follow each other in consecutive slots.
+
+The ring ports are timed with 5.5 ns of the 10 ns period outside the block on each side (see
+`Port budgets`_).
+
 Scan
 ----
 
 Every flop of the block is a scan flop, stitched into 16 chains by location after placement.
-Each chain lies within one clock domain and shifts on that domain's clock. In the shift mode
-``scan_en`` is 1 and every clock runs at 10 ns. The scan flops have only an inverting output,
-so every stage inverts, and a chain of odd length delivers its pattern inverted. Each
-``scan_out`` is driven by a buffer from the last flop of its chain.
+Each chain lies within one clock domain and shifts on that domain's clock. The scan flops have
+only an inverting output, so every stage inverts, and a chain of odd length delivers its
+pattern inverted. Each ``scan_out`` is driven by a buffer from the last flop of its chain.
+The memories are not on the chains, and no chain ends on the first stage of a synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -335,14 +497,14 @@ so every stage inverts, and a chain of odd length delivers its pattern inverted.
      - clock
      - length
      - inverted
-   * - 0, 4, 8
-     - ``clk_core``
-     - 548
-     - no
-   * - 1, 2, 3, 5, 6, 7, 9, 10, 11, 12
+   * - 0, 1, 2, 4, 5, 7, 8, 10, 11
      - ``clk_core``
      - 549
      - yes
+   * - 3, 6, 9, 12
+     - ``clk_core``
+     - 550
+     - no
    * - 13
      - ``clk_lane``
      - 560
@@ -356,15 +518,53 @@ so every stage inverts, and a chain of odd length delivers its pattern inverted.
      - 182
      - no
 
-The lengths are those of the latest routed netlist, traced from ``scan_in`` through each flop's
-scan input to ``scan_out``. ``scan_en`` drives the scan enables of the flops and the test
-enables of the clock gates through its own buffer tree, and must be held at 0 in functional
-operation. No chain ends on the first stage of a synchronizer. The memories are not on the
-chains.
+The lengths are from build 6d46036, traced in its routed database from each ``scan_in``
+through the flops' scan inputs to ``scan_out``. They hold 8,444 scan flops.
 
-Open items
-----------
+``scan_en`` drives the scan enables of the flops and the test enables of the four clock gates
+through its own buffer tree. It must be held at 0 in functional operation. In the shift mode
+every clock runs at 10 ns, and ``scan_en`` is timed as an input on each of the three clocks,
+with 20% of the period (2 ns) outside the block and a minimum input delay of 0, both counted
+from the mean clock arrival at the registers of that clock. A change of ``scan_en`` must
+therefore reach the pin no earlier than the latest of the three mean arrivals and no later
+than 2 ns after the earliest of them. Inside the block it then takes the times below from the
+pin to the enables.
 
-The block is not yet signed off. The status table of the README gives the targets against
-the measured results, and ``signoff/pending`` lists every sign-off item that is still open with
-its figure and cause. The views come from the latest routed block in either case.
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - scan flops (8,444)
+     - clock gates (4)
+     - source
+   * - SS
+     - 80.2 to 514.3 ps
+     - 265.3 to 406.7 ps
+     - build 6d46036
+   * - TT
+     - 62.1 to 372.1 ps
+     - 194.6 to 291.3 ps
+     - build 6d46036
+   * - FF
+     - 52.3 to 296.1 ps
+     - 156.9 to 233.6 ps
+     - build 6d46036
+
+Each entry is the earliest and latest arrival at the enables, measured on the routed block
+with its extracted wires and the block's derates, from the pin with no input slew. ``make
+views`` writes them for each corner to ``build/handoff_run/scan_enable_ss.rpt`` (and ``_tt``,
+``_ff``), so every run gives its own.
+
+Memories
+--------
+
+The kit gives the memories (``fakeram7_64x256``, ``fakeram_256x128`` and ``fakeram7_256x32``)
+a typical Liberty view only, and an abstract with no layout. The following rest on the
+typical views, derated by 10% at SS and FF, and are estimates there:
+
+- setup and hold of every path to and from a memory in the sign-off, and the 50 ps of hold
+  that each memory input needs at every corner
+- the memories' power, and with it the block's power and its static drop
+
+The models' port arcs start and end at flops and pass through no memory. The merged GDS has no
+layout for the memories (see `Hand-off views`_).
