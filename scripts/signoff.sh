@@ -49,6 +49,17 @@ routed_utilization() {
   CHECK_DB=$build/final/final.odb CHECK_FINAL=1 make --no-print-directory check-utilization
 }
 
+# Utilization and SLVT share after every stage from placement on, as the check prints them; only
+# the routed block is held to the window.
+utilization_by_stage() {
+  local stage status=0
+  for stage in global_place place cts route eco; do
+    echo "== $stage"
+    CHECK_DB=$build/$stage/$stage.odb make --no-print-directory check-utilization || status=1
+  done
+  return $status
+}
+
 # VIEWS AND OWN CHECKS
 step views make --no-print-directory views
 step scan_shift bash tools/scan_shift.sh --netlist "$build/final/$top.v"
@@ -58,6 +69,7 @@ step floorplan_placed make --no-print-directory check-floorplan
 step floorplan_routed routed_floorplan
 step utilization_placed make --no-print-directory check-utilization
 step utilization_routed routed_utilization
+step utilization_by_stage utilization_by_stage
 step clock_skew make --no-print-directory check-skew
 
 # SIGN-OFF
