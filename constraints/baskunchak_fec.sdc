@@ -1,5 +1,5 @@
-# Times in ps, capacitances in fF. The mode file sets the periods and scan_shift
-# (0 functional, 1 shift, "free" for the layout flow, which times shift and capture together).
+# Times in ps, capacitances in fF. The mode file sets the periods and scan_enable (0 in the
+# functional mode, "timed" in the scan shift mode and the layout flow, which time it as an input).
 
 # CLOCKS
 create_clock -name clk_core -period $core_period [get_ports clk_core]
@@ -13,9 +13,9 @@ foreach clock {clk_core clk_lane clk_ring} {
 }
 
 # TEST MODE
-if {$scan_shift ne "free"} {
-  # Held by mode: functional with scan_en low, scan shift with it high.
-  set_case_analysis $scan_shift [get_ports scan_en]
+if {$scan_enable ne "timed"} {
+  # Functional operation holds scan_en low.
+  set_case_analysis $scan_enable [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
@@ -77,7 +77,9 @@ foreach {clock chains} $chain_clocks {
   set_output_delay {*}[at_mean_arrival $clock] -min 0 $scan_outputs
 }
 
-if {$scan_shift eq "free"} {
+# Scan enable, on the core clock with a fifth of its period outside. Its paths to the lane and ring
+# flops are crossings and fall under the crossing bound below.
+if {$scan_enable eq "timed"} {
   set_input_delay {*}[at_mean_arrival clk_core] -max [expr {0.2 * $core_period}] [get_ports scan_en]
   set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports scan_en]
 }
@@ -85,8 +87,9 @@ if {$scan_shift eq "free"} {
 # CROSSINGS
 # The clocks are asynchronous. Each crossing goes through a synchronizer or is qualified by one
 # (lane FIFO Gray pointers and words, ring request and acknowledge with held data, reset flags),
-# so it is bounded by one core period regardless of latency, and its hold check is meaningless.
-set crossing_bound 1176
+# so it is bounded by one core period of the mode regardless of latency, and its hold check is
+# meaningless.
+set crossing_bound $core_period
 
 # Lane FIFO write pointer, words and lane reset flag into the core
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_lane] -to [get_clocks clk_core]
