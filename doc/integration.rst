@@ -386,7 +386,7 @@ except ``rec_ready``, which is the load enable of the record output register.
      - 20% of the period
      - 487 to 773 ps (core chains), 433 to 651 ps (lane), 309 ps (ring)
    * - ``scan_en``
-     - every clock, in the shift mode
+     - ``clk_core``, in the shift mode
      - 20% of the period
      - \-
      - \-
@@ -523,12 +523,15 @@ through the flops' scan inputs to ``scan_out``. They hold 8,444 scan flops.
 
 ``scan_en`` drives the scan enables of the flops and the test enables of the four clock gates
 through its own buffer tree. It must be held at 0 in functional operation. In the shift mode
-every clock runs at 10 ns, and ``scan_en`` is timed as an input on each of the three clocks,
-with 20% of the period (2 ns) outside the block and a minimum input delay of 0, both counted
-from the mean clock arrival at the registers of that clock. A change of ``scan_en`` must
-therefore reach the pin no earlier than the latest of the three mean arrivals and no later
-than 2 ns after the earliest of them. Inside the block it then takes the times below from the
-pin to the enables.
+every clock runs at 10 ns, and ``scan_en`` is timed as an input on ``clk_core``, with 20% of
+the period (2 ns) outside the block and a minimum input delay of 0, counted from the mean
+``clk_core`` arrival at the core registers. A change of ``scan_en`` must therefore reach the
+pin no earlier than a ``clk_core`` edge as those registers see it, and no later than 2 ns after
+it. Its paths to the lane and ring flops are timed as crossings, within 10 ns and with no hold
+check, so the tester must change ``scan_en`` while ``clk_lane`` and ``clk_ring`` are stopped, or
+at least 1 ns away from their edges, which covers the spread of the arrivals below with the
+flops' setup and hold. Inside the block a change takes the times below from the pin to the
+enables.
 
 .. list-table::
    :header-rows: 1

@@ -355,10 +355,14 @@ drives ``scan_out`` through a buffer, in place of the tie that the RTL puts ther
      - 15
      - 182
 
-Repair buffers ``scan_en`` into a tree of 469 buffers in 13 levels, with a fanout of at most
-49, to its 8,441 scan and clock gate enables. In the layout flow ``scan_en`` is left free,
-so that shift paths get hold repair together with the functional ones; the sign-off modes
-hold it at 0 (functional) or 1 (shift, every clock at 10 ns) by case analysis.
+Repair buffers ``scan_en`` into a tree to its 8,444 scan and clock gate enables (about 500
+buffers in 13 levels). The functional mode holds ``scan_en`` at 0 by case analysis. In the
+scan shift mode and in the layout flow it is an input timed on ``clk_core``, with a fifth of
+the core period outside the block (2 ns in the shift mode, 235 ps at the functional period in
+the flow) and a minimum of 0, so that its tree gets setup and hold repair with the functional
+paths and the sign-off times it at the shift clock. Its paths to the lane and ring flops are
+crossings, under the bound of one core period of the mode. The tree's latency at SS and FF and
+what the tester must allow for are in :doc:`integration`.
 
 Margins
 -------
@@ -374,11 +378,15 @@ Margins
      - 10 ps
    * - derates on cells and nets
      - 0.95 early, 1.05 late; 0.90 and 1.10 on the memories, which have a typical view only
+   * - setup slack kept in repair, at every stage
+     - 100 ps
    * - hold slack kept in repair, at the slow and the fast corner
      - 5 ps
    * - skew bound of the tree builder
      - 60 ps of the 80 ps per domain
-   * - crossings and reset inputs
+   * - crossings
+     - one core period of the mode, regardless of clock latency
+   * - reset inputs
      - one functional period of the destination, regardless of clock latency
    * - utilization of the routed block
      - 48% within one point
