@@ -72,7 +72,8 @@ foreach candidate [$block getInsts] {
 
 # A memory's clock pin is a heavy load, so it gets a buffer of its own beside the nearest leaf,
 # driven from the leaf's input: it is then clocked with that leaf's flops without slowing their
-# clock edge.
+# clock edge. The buffer is the largest of the tree's sizes, not the leaf's own, which can be
+# too small for the pin (a BUFx4 clocked one memory 61 ps after the latest flop of its domain).
 dict for {name root} $memory_clocks {
   set memory [$block findInst $name]
   set pin [$memory findITerm clk]
@@ -92,7 +93,7 @@ dict for {name root} $memory_clocks {
   }
   set clock_net [odb::dbNet_create $block "${name}_clock"]
   $clock_net setSigType CLOCK
-  set driver [odb::dbInst_create $block [$best getMaster] "${name}_clock_buffer"]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] "${name}_clock_buffer"]
   [$driver findITerm A] connect [[$best findITerm A] getNet]
   [$driver findITerm Y] connect $clock_net
   $pin connect $clock_net
