@@ -72,9 +72,10 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/finish/done
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
 
 # PICTURE
-picture: $(BUILD)/place/done
-	$(PICTURE) scripts/layout_picture.tcl > $(BUILD)/place/picture.log 2>&1
-	convert $(BUILD)/place/layout_placed.png -resize 800x -colors 64 doc/layout_placed.png
+# The routed block for the README, from the final DEF
+picture: $(BUILD)/finish/done
+	$(PICTURE) scripts/layout_picture.tcl > $(BUILD)/final/picture.log 2>&1
+	convert $(BUILD)/final/layout.png -resize 800x -colors 64 doc/layout.png
 
 # CHECKS
 # The three manufacturability rules on the routed block, each to read zero
