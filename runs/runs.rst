@@ -80,3 +80,63 @@ figure was not measured. The record of each run is the file named in the first c
      - \-
      - \-
      - \-
+   * - :doc:`07_setup_margin`
+     - fcdba6f rebuilt, as run 04 (comparison)
+     - routed, timing only
+     - +0.148
+     - 0
+     - +0.0065
+     - \-
+     - \-
+     - 50,329
+     - \-
+   * - :doc:`07_setup_margin`
+     - fcdba6f with the R13 RTL (comparison)
+     - routed, timing only
+     - +0.078
+     - 0
+     - +0.0073
+     - \-
+     - \-
+     - 50,334
+     - \-
+   * - :doc:`07_setup_margin`
+     - 671d60c with the run-04 grid (comparison)
+     - routed, timing only
+     - +0.078
+     - 0
+     - +0.0073
+     - \-
+     - \-
+     - 50,334
+     - \-
+   * - :doc:`07_setup_margin`
+     - 671d60c with 100 ps kept in repair
+     - routed, timing and constraint checks
+     - +0.167
+     - 0
+     - +0.0086
+     - \-
+     - \-
+     - 50,334
+     - 8,274
+   * - :doc:`07_setup_margin`
+     - 100 ps kept in repair, scan_en timed in shift (73a6e0e)
+     - whole sign-off, GDS; own skew check failed (89.7 ps)
+     - +0.167
+     - 0
+     - +0.0086
+     - 0
+     - 0
+     - 50,334
+     - 8,274
+   * - :doc:`07_setup_margin`
+     - memory clock buffers BUFx12f (ff927f9)
+     - whole sign-off, GDS, SIGNOFF PASS
+     - +0.160
+     - 0
+     - +0.0092
+     - 0
+     - 0
+     - 50,334
+     - 8,238
