@@ -51,10 +51,10 @@ netlist gives:
    * - die, with about 2 um on each side for the pins
      - 261.522 x 187.920 um
 
-The measured utilization was 46.9% after global placement, 47.6% after the clock tree and
-hold repair, and 47.8% on the routed and filled block, against the 48% aimed at. The outline
-is frozen with the RTL, and the utilization script holds the routed block to 48% within one
-point.
+In run 07 the utilization script measured 46.88% after global placement, 47.00% after
+placement repair, 47.52% after the clock tree and hold repair, 47.60% after routing and 47.61%
+on the routed block after the ECO, against the 48% aimed at. The outline is frozen with the
+RTL, and the script holds the routed block to 48% within one point.
 
 The cells of the synthesized netlist by unit, at the chosen sizing and, from the first
 synthesis of the full design on an earlier revision of the RTL, at two columns a cycle:
