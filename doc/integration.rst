@@ -7,12 +7,10 @@ copies, one for each OTU2e lane. These notes give what the chip needs to place, 
 and test the copies. The ports and registers are specified in :doc:`interface`, and the
 floorplan, power grid and clock trees of the block in :doc:`plan_floorplan`.
 
-The block signed off in run 05, the whole sign-off of commit 1e885b0 from a clean checkout
-that gave ``SIGNOFF PASS`` (run record "BCH change, ECO stage and power grid: first SIGNOFF
-PASS"). Every figure below names the run that made it. Figures marked "build 6d46036" come
-from ``make views`` on a clean checkout of commit 6d46036 at four threads, which is not a
-recorded run. Its layout inputs are those of run 05, and the release run's figures take their
-place.
+The block signed off in run 07, the whole sign-off of commit ff927f9 from a clean checkout
+that gave ``SIGNOFF PASS`` (run record "Setup margin, scan enable timing and the outline
+goal"). Every figure below names the run that made it. A release run follows, and its figures
+are expected to repeat those of run 07.
 
 Hand-off views
 --------------
@@ -21,10 +19,10 @@ Hand-off views
 ``build/handoff`` (``$(BUILD)/handoff`` when ``BUILD`` is given on the command line). Logs,
 the copies of the constraints used for the timing models and the reports of the checks go to
 ``build/handoff_run``. ``make signoff`` builds the views too. None of the view files is
-committed. On build 6d46036 the whole target took 11 minutes from a clean checkout, of which
-the views and their checks took 176 s. The rule script that derives the manufacturability
-rules is ``flow/rules.tcl`` with its settings in ``flow/settings/rules.tcl``, and
-``flow/rule_reports.tcl`` writes its three reports.
+committed. In run 07 the whole ``make signoff`` took 59 minutes 43 seconds of wall clock at
+eight threads, of which the views and their checks took 162 s. The rule script that derives
+the manufacturability rules is ``flow/rules.tcl`` with its settings in
+``flow/settings/rules.tcl``, and ``flow/rule_reports.tcl`` writes its three reports.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +31,7 @@ rules is ``flow/rules.tcl`` with its settings in ``flow/settings/rules.tcl``, an
      - file in ``build/handoff``
      - made by
      - the check of ``make views`` compares it with
-     - size, build 6d46036
+     - size, run 07
    * - layout
      - ``baskunchak_fec.gds``
      - ``make gds`` (KLayout merge of the routed DEF), copied by ``make views``
@@ -46,7 +44,7 @@ rules is ``flow/rules.tcl`` with its settings in ``flow/settings/rules.tcl``, an
      - the routed DEF's die, the port table of :doc:`interface` (every port bit and its
        edge), the reserved tracks of the rules stage (each open), M9 supply pins, and M1 to
        M5 closed but for the pins
-     - 1.2 MB
+     - 1.3 MB
    * - timing models, SS, TT and FF
      - ``lib/baskunchak_fec_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - ``flow/views_timing.tcl``, one corner a session
@@ -54,29 +52,29 @@ rules is ``flow/rules.tcl`` with its settings in ``flow/settings/rules.tcl``, an
        functional periods (clock-to-output below them, a setup arc on every clocked input but
        ``scan_en``), and each other (clock-to-output and clock latency faster at FF than at
        TT, and at TT than at SS)
-     - 1.0 MB each
+     - 1.1 MB each
    * - logical netlist
      - ``baskunchak_fec.v``
      - ``flow/views_netlist.tcl``
      - the routed database's instance and port counts less taps, fill and decap, linked
        against the kit's cells and the memories
-     - 10.6 MB, 59,091 instances
+     - 10.5 MB, 58,728 instances
    * - physical netlist, with supply connections
      - ``baskunchak_fec_physical.v``
      - ``flow/views_netlist.tcl``
      - the routed database's instance and port counts, linked in the same way
-     - 21.8 MB, 203,381 instances
+     - 21.8 MB, 203,089 instances
    * - parasitics, SS, TT and FF
      - ``spef/baskunchak_fec_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - ``flow/views_timing.tcl``
      - the logical netlist, with every net that has a load annotated and none in part
-     - 120 MB each
+     - 118 MB each
    * - constraints, functional and shift mode
      - ``sdc/baskunchak_fec_func.sdc``, ``_shift.sdc``
      - ``flow/views_sdc.tcl``
      - the logical netlist (every object found), the committed mode's three clock periods,
        and :doc:`interface` (``scan_en`` held at 0 in the functional mode)
-     - 170 kB each
+     - 172 kB each
    * - rule reports
      - ``rules/rule_reserved_tracks.rpt``, ``rule_clock_trunks.rpt``, ``rule_padding.rpt``
      - ``make rule-reports`` on the ECO stage's database, copied by ``make views``
@@ -113,7 +111,8 @@ The views are made as follows:
 - The memories are the kit's abstract macros and have no layout, so the merged GDS has none
   for them either. The chip's own merge must allow for that, as the block's does.
 - The rule reports are those of the ECO stage's database, before fill and decap cells are
-  added. On build 6d46036 the three reports also read zero on the filled database.
+  added. On build 6d46036, ``make views`` on a clean checkout of commit 6d46036 at four
+  threads that is not a recorded run, the three reports also read zero on the filled database.
 
 ``make views`` stops at the first check that fails. The checks of the views were seen to fail
 on copies of the views from build 6d46036, each with one fault planted:
@@ -145,7 +144,7 @@ and south edges.
      - edge
      - layer
      - bits
-     - stretch of the edge, build 6d46036
+     - stretch of the edge, run 07
    * - lane input, ``clk_lane``, ``rst_lane_n``
      - west
      - M4
@@ -237,7 +236,7 @@ measured at the bumps over each copy:
    :header-rows: 1
 
    * - rail
-     - block's own drop, run 05
+     - block's own drop, run 07
      - left for the chip's grid
    * - VDD
      - 1.03%
@@ -247,7 +246,7 @@ measured at the bumps over each copy:
      - 1.23%
 
 The drop was computed with the sign-off's power at the workload, 58.3 mW for the block (run
-05), of which 48.3 mW is in the memories, so sixteen copies draw about 0.93 W. The memories'
+07), of which 48.1 mW is in the memories, so sixteen copies draw about 0.93 W. The memories'
 share rests on their typical views and the specification's stated power (see `Memories`_).
 
 Reserved tracks
@@ -279,8 +278,8 @@ track, every fourth one is reserved.
 
 The block keeps every shape of its own, supply included, at least the layer's spacing (32 nm)
 from a reserved wire of 32 nm, and the routed block's rule report counts zero shapes there
-(run 05, and build 6d46036). The abstract leaves a band of 96 nm open around each reserved
-track and obstructs the rest of M6 and M7. A chip wire on a reserved track then keeps the
+(run 07). The abstract leaves a band of 96 nm open around each reserved track and obstructs
+the rest of M6 and M7. A chip wire on a reserved track then keeps the
 layer's spacing from the obstruction.
 
 Over the block the chip may route only on the reserved M6 and M7 tracks and on M8 and M9
@@ -312,23 +311,23 @@ functional mode.
    * - ``clk_core``
      - 1.176 ns
      - M5, south edge, x = 130.764 um
-     - 206 to 280 ps
-     - 157 to 218 ps
-     - 130 to 183 ps
+     - 205.0 to 280.0 ps
+     - 156.9 to 224.1 ps
+     - 128.9 to 193.4 ps
    * - ``clk_lane``
      - 5.767 ns
      - M4, west edge, y = 72.204 um
-     - 131 to 147 ps
-     - 102 to 113 ps
-     - 85 to 94 ps
+     - 132.9 to 148.1 ps
+     - 103.4 to 113.7 ps
+     - 86.6 to 94.1 ps
    * - ``clk_ring``
      - 10.0 ns
      - M5, north edge, x = 230.412 um
-     - 51 to 56 ps
-     - 39 to 43 ps
-     - 33 to 36 ps
+     - 50.7 to 56.0 ps
+     - 39.0 to 43.3 ps
+     - 32.5 to 36.2 ps
 
-The pin positions and latencies are from build 6d46036. The latencies are the models' minimum
+The pin positions and latencies are from run 07. The latencies are the models' minimum
 and maximum clock tree paths for a rising edge with no slew at the pin, which include the
 block's derates. The chip's tree should deliver each clock to the block's pin that much ahead
 of its own registers on the paths to and from the block.
@@ -349,7 +348,7 @@ except ``rec_ready``, which is the load enable of the record output register.
      - clock
      - input delay, max
      - output delay, max
-     - clock-to-output in the models, SS, build 6d46036
+     - clock-to-output in the models, SS, run 07
    * - ``lane_valid``, ``lane_sof``, ``lane_data``
      - ``clk_lane``
      - 2.9 ns
@@ -359,12 +358,12 @@ except ``rec_ready``, which is the load enable of the record output register.
      - ``clk_core``
      - \-
      - 0.47 ns
-     - 414 to 500 ps (with the record outputs)
+     - 378.4 to 484.5 ps (with the record outputs)
    * - ``rec_valid``, ``rec_data``
      - ``clk_core``
      - \-
      - 0.59 ns
-     - 414 to 500 ps (with the payload outputs)
+     - 378.4 to 484.5 ps (with the payload outputs)
    * - ``rec_ready``
      - ``clk_core``
      - 0.59 ns
@@ -379,12 +378,12 @@ except ``rec_ready``, which is the load enable of the record output register.
      - ``clk_ring``
      - \-
      - 5.5 ns
-     - 204 to 229 ps
+     - 204.0 to 228.1 ps
    * - ``scan_in``, ``scan_out``
      - the chain's clock
      - 20% of the period
      - 20% of the period
-     - 487 to 773 ps (core chains), 433 to 651 ps (lane), 309 ps (ring)
+     - 474.3 to 666.6 ps (core chains), 421.4 to 455.4 ps (lane), 336.8 ps (ring)
    * - ``scan_en``
      - ``clk_core``, in the shift mode
      - 20% of the period
@@ -404,9 +403,9 @@ clock-to-output counts from the clock pin at 4 fF and no clock slew.
 Hold
 ~~~~
 
-Hold inside the block at FF was +7.4 ps in run 05, judged with the specification's 10 ps of
-hold uncertainty and the block's derates (+29 ps at SS). Flat timing at the chip reads hold
-inside a block a few picoseconds worse than the block alone, and the 7.4 ps are all the margin
+Hold inside the block at FF was +9.2 ps in run 07, judged with the specification's 10 ps of
+hold uncertainty and the block's derates (+30.4 ps at SS). Flat timing at the chip reads hold
+inside a block a few picoseconds worse than the block alone, and the 9.2 ps are all the margin
 that the block leaves for that difference. The chip's flat timing at FF should read each copy
 with the block's logical netlist and its FF parasitics, one corner a session.
 
@@ -518,8 +517,8 @@ The memories are not on the chains, and no chain ends on the first stage of a sy
      - 182
      - no
 
-The lengths are from build 6d46036, traced in its routed database from each ``scan_in``
-through the flops' scan inputs to ``scan_out``. They hold 8,444 scan flops.
+The lengths are from run 07, traced in its routed DEF from each ``scan_in`` through the
+flops' scan inputs to ``scan_out``. They hold 8,444 scan flops.
 
 ``scan_en`` drives the scan enables of the flops and the test enables of the four clock gates
 through its own buffer tree. It must be held at 0 in functional operation. In the shift mode
@@ -541,17 +540,17 @@ enables.
      - clock gates (4)
      - source
    * - SS
-     - 80.2 to 514.3 ps
-     - 265.3 to 406.7 ps
-     - build 6d46036
+     - 113.6 to 501.0 ps
+     - 222.6 to 415.0 ps
+     - run 07
    * - TT
-     - 62.1 to 372.1 ps
-     - 194.6 to 291.3 ps
-     - build 6d46036
+     - 85.5 to 364.9 ps
+     - 169.2 to 309.8 ps
+     - run 07
    * - FF
-     - 52.3 to 296.1 ps
-     - 156.9 to 233.6 ps
-     - build 6d46036
+     - 70.1 to 288.0 ps
+     - 139.0 to 251.3 ps
+     - run 07
 
 Each entry is the earliest and latest arrival at the enables, measured on the routed block
 with its extracted wires and the block's derates, from the pin with no input slew. ``make
