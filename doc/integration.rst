@@ -111,11 +111,12 @@ The views are made as follows:
 - The memories are the kit's abstract macros and have no layout, so the merged GDS has none
   for them either. The chip's own merge must allow for that, as the block's does.
 - The rule reports are those of the ECO stage's database, before fill and decap cells are
-  added. On build 6d46036, ``make views`` on a clean checkout of commit 6d46036 at four
-  threads that is not a recorded run, the three reports also read zero on the filled database.
+  added. On run 07's filled database (``RULES_STAGE=final``) the three reports also read
+  zero.
 
 ``make views`` stops at the first check that fails. The checks of the views were seen to fail
-on copies of the views from build 6d46036, each with one fault planted:
+on copies of the views from ``make views`` on a clean checkout of commit 6d46036 (not a
+recorded run), each with one fault planted:
 
 - the GDS with its top cell renamed (``make views`` itself stopped), and with the shapes of
   one cell removed
