@@ -9,8 +9,10 @@ floorplan, power grid and clock trees of the block in :doc:`plan_floorplan`.
 
 The block signed off in run 07, the whole sign-off of commit ff927f9 from a clean checkout
 that gave ``SIGNOFF PASS`` (run record "Setup margin, scan enable timing and the outline
-goal"). Every figure below names the run that made it. A release run follows, and its figures
-are expected to repeat those of run 07.
+goal"). Every figure below names the run that made it. Release 1.0 is commit 91b4809. Its
+release run, from a clean checkout at the sign-off's release bars, also gave ``SIGNOFF PASS``,
+with the figures of run 07 and a routed block and views byte for byte equal to those of run 07
+(run record "Release 1.0").
 
 Hand-off views
 --------------

@@ -140,3 +140,13 @@ figure was not measured. The record of each run is the file named in the first c
      - 0
      - 50,334
      - 8,238
+   * - :doc:`08_release`
+     - release 1.0 (91b4809)
+     - whole sign-off at the release bars, GDS, views, SIGNOFF PASS
+     - +0.160
+     - 0
+     - +0.0092
+     - 0
+     - 0
+     - 50,334
+     - 8,238

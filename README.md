@@ -9,7 +9,8 @@ corrected bits and the decoder settings are reached over the chip's register rin
 
 <img src="doc/layout.png" alt="routed layout" width="400">
 
-The picture is the routed block of run 07 (`make picture`), with the supply straps left out.
+The picture is the routed block of run 07, which release 1.0 rebuilt byte for byte
+(`make picture`), with the supply straps left out.
 The ten memories are the light green blocks.
 
 ## Status
@@ -50,6 +51,15 @@ from a clean checkout (runs/07_setup_margin.rst), which also gives the utilizati
 stage. Two control mutants survive the sign-off's mutant check: 108 is caught by the drain
 read check that CI runs, and no output of its module can show 102 (runs/06). DRC is judged on
 the windows that the sign-off draws (103 of 513).
+
+## Release 1.0
+
+Release 1.0 is commit `91b4809`. A clean checkout of it rebuilds the released block, its
+hand-off views and every check with `make signoff SIGNOFF_ARGS=--release`, and the views alone
+with `make views` (doc/integration.rst lists them). Its release run gave `SIGNOFF PASS` with
+every own check passing and the figures of run 07 above, which it compared with
+`runs/signoff.csv`; the routed block and its views were byte for byte those of run 07
+(runs/08_release.rst).
 
 ## Build and test
 
