@@ -150,3 +150,13 @@ figure was not measured. The record of each run is the file named in the first c
      - 0
      - 50,334
      - 8,238
+   * - :doc:`09_power_diagnosis`
+     - release 1.0 (91b4809), power by group
+     - power of run 08's workload: 58.3 mW, 18.8 mW of it in memory clock edges of idle cycles
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
