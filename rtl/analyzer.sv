@@ -157,6 +157,7 @@ module analyzer
   record_fifo u_record_fifo (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .write_valid    (record_valid),
     .write_data     (record_data),
     .prefetch_empty (prefetch_empty),

@@ -137,6 +137,7 @@ module baskunchak_fec #(
   frame_stores u_frame_stores (
     .clk            (clk_core),
     .reset          (core_reset),
+    .scan_en        (scan_en),
     .load_available (load_available),
     .load_write     (load_write),
     .load_row       (load_row),

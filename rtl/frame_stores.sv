@@ -4,6 +4,7 @@ module frame_stores
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
 
   // LOAD PORT
   output logic                load_available,
@@ -116,12 +117,13 @@ module frame_stores
 
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     sram_frame u_sram (
-      .clk        (clk),
-      .enable     (macro_enable[m]),
-      .write      (macro_write[m]),
-      .address    (macro_address[m]),
-      .write_data (store_write_data[m / 2]),
-      .read_data  (macro_read_data[m])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (macro_enable[m]),
+      .write       (macro_write[m]),
+      .address     (macro_address[m]),
+      .write_data  (store_write_data[m / 2]),
+      .read_data   (macro_read_data[m])
     );
   end
 

@@ -2,6 +2,7 @@
 module record_fifo (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         write_valid,
   input  logic [127:0] write_data,
   input  logic         prefetch_empty,
@@ -47,12 +48,13 @@ module record_fifo (
 
   // MACRO
   sram_record u_macro (
-    .clk        (clk),
-    .enable     (write_accept | read_issue),
-    .write      (write_valid),
-    .address    (write_valid ? write_pointer : read_pointer),
-    .write_data (write_data),
-    .read_data  (fill_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (write_accept | read_issue),
+    .write       (write_valid),
+    .address     (write_valid ? write_pointer : read_pointer),
+    .write_data  (write_data),
+    .read_data   (fill_data)
   );
 
   // READ RETURN AND DROP
