@@ -164,6 +164,15 @@ $(HANDOFF_RUN)/done: $(BUILD)/final/$(TOP).gds $(BUILD)/eco/done $(VIEW_SCRIPTS)
 	@echo "views took $$(( $$(date +%s) - $$(cat $(HANDOFF_RUN)/started) )) s" | tee $(HANDOFF_RUN)/time.txt
 	@touch $@
 
+# The abstract against the summary of release 1.0's: the die, every pin with its direction, use,
+# layers and rectangles, and the openings of M6 and M7 at the reserved tracks
+ABSTRACT_REPORT = $(HANDOFF_RUN)/check_abstract.rpt
+.PHONY: check-abstract
+check-abstract: $(HANDOFF_RUN)/done
+	python3 scripts/check_abstract.py $(HANDOFF)/$(TOP).lef scripts/abstract_release_1.0.txt > $(ABSTRACT_REPORT) 2>&1 \
+	  || { head -12 $(ABSTRACT_REPORT); tail -n +13 $(ABSTRACT_REPORT) | tail -1; exit 1; }
+	@tail -1 $(ABSTRACT_REPORT)
+
 # SIGN-OFF
 # Every stage of the flow (each defined by the stage template above) is run again to the GDS; the
 # script then builds the views and runs the sign-off command and the project's own checks.

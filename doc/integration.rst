@@ -47,6 +47,13 @@ the manufacturability rules is ``flow/rules.tcl`` with its settings in
        edge), the reserved tracks of the rules stage (each open), M9 supply pins, and M1 to
        M5 closed but for the pins
      - 1.3 MB
+   * - abstract, against release 1.0
+     - ``baskunchak_fec.lef``
+     - ``flow/views_abstract.tcl``, checked by ``make check-abstract`` after ``make views``
+     - release 1.0's abstract (commit 91b4809) in its summary ``scripts/abstract_release_1.0.txt``,
+       which holds the die, every pin's direction, use, layers and rectangles, and the openings
+       of M6 and M7 at the reserved tracks. Other obstructions are not compared.
+     - summary 104 kB
    * - timing models, SS, TT and FF
      - ``lib/baskunchak_fec_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - ``flow/views_timing.tcl``, one corner a session
@@ -138,7 +145,8 @@ The block's outline is 261.522 by 187.920 um, with the origin at its lower left 
 the core inside it is 257.526 by 184.140 um. Both are frozen with the RTL (:doc:`plan`, RTL
 freeze). Sixteen copies take 0.786 mm2 of the die before the space between them. Every pin is
 a 24 by 84 nm shape on the outline, on M4 on the west and east edges and on M5 on the north
-and south edges.
+and south edges. ``make check-abstract`` checks the outline and every pin of the abstract
+against release 1.0's abstract.
 
 .. list-table::
    :header-rows: 1

@@ -62,6 +62,7 @@ utilization_by_stage() {
 
 # VIEWS AND OWN CHECKS
 step views make --no-print-directory views
+step abstract_release make --no-print-directory check-abstract
 step scan_shift bash tools/scan_shift.sh --netlist "$build/final/$top.v"
 step four_state bash tools/xcheck.sh
 step rule_reports make --no-print-directory rule-reports
