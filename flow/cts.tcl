@@ -42,12 +42,26 @@ proc tree_source {net} {
 # MEMORY CLOCK PINS
 # The memories join the register tree after it is built, beside the nearest leaf buffer grown
 # from their clock net (the port or a clock gate), so that they are clocked with the flops around
-# them and not by a tree of their own.
+# them and not by a tree of their own. A memory behind a clock gate of its own joins through
+# that gate, whose clock pin is taken off the net until then.
 set memory_clocks {}
+set memory_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    dict set memory_clocks [$inst getName] [[$pin getNet] getName]
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate ne "" && [llength [$net getITerms]] == 2} {
+    set gate_clock [$gate findITerm CLK]
+    dict set memory_gates [$inst getName] [list [$gate getName] [[$gate_clock getNet] getName]]
+    $gate_clock disconnect
+  } else {
+    dict set memory_clocks [$inst getName] [$net getName]
     $pin disconnect
   }
 }
@@ -70,14 +84,10 @@ foreach candidate [$block getInsts] {
   }
 }
 
-# A memory's clock pin is a heavy load, so it gets a buffer of its own beside the nearest leaf,
-# driven from the leaf's input: it is then clocked with that leaf's flops without slowing their
-# clock edge. The buffer is the largest of the tree's sizes, not the leaf's own, which can be
-# too small for the pin (a BUFx4 clocked one memory 61 ps after the latest flop of its domain).
-dict for {name root} $memory_clocks {
-  set memory [$block findInst $name]
-  set pin [$memory findITerm clk]
-  lassign [$pin getAvgXY] found x y
+# The leaf buffer nearest to a memory's clock pin among those grown from its clock net
+proc nearest_leaf {memory root} {
+  upvar #0 leaves leaves block block
+  lassign [[[$block findInst $memory] findITerm clk] getAvgXY] found x y
   set best ""
   set best_distance 1e12
   foreach leaf $leaves {
@@ -89,16 +99,47 @@ dict for {name root} $memory_clocks {
     }
   }
   if {$best eq ""} {
-    error "no leaf buffer on $root found for the memory $name"
+    error "no leaf buffer on $root found for the memory $memory"
   }
+  return $best
+}
+
+# A memory's clock pin is a heavy load, so it gets a buffer of its own beside the nearest leaf,
+# driven from the leaf's input: it is then clocked with that leaf's flops without slowing their
+# clock edge. The buffer is the largest of the tree's sizes, not the leaf's own, which can be
+# too small for the pin (a BUFx4 clocked one memory 61 ps after the latest flop of its domain).
+dict for {name root} $memory_clocks {
+  set best [nearest_leaf $name $root]
   set clock_net [odb::dbNet_create $block "${name}_clock"]
   $clock_net setSigType CLOCK
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] "${name}_clock_buffer"]
   [$driver findITerm A] connect [[$best findITerm A] getNet]
   [$driver findITerm Y] connect $clock_net
-  $pin connect $clock_net
+  [[$block findInst $name] findITerm clk] connect $clock_net
   $driver setLocation {*}[$best getLocation]
   $driver setPlacementStatus PLACED
+}
+
+# A memory's own clock gate takes that buffer's place, at a size that drives the pin as fast as
+# the buffer does (38 against 36 ps into 30 fF at SS). Its clock pin loads the leaf's input net
+# with 5.7 fF, against 2.3 fF for the buffer, so the driver of that net is raised to the
+# largest tree buffer. With a BUFx8 left there the core clock's skew was 83.3 ps at SS, and
+# 69.3 ps with the driver raised.
+dict for {name gate_and_root} $memory_gates {
+  lassign $gate_and_root gate_name root
+  set best [nearest_leaf $name $root]
+  set gate [$block findInst $gate_name]
+  set tap [[$best findITerm A] getNet]
+  $gate swapMaster [[ord::get_db] findMaster $memory_clock_gate]
+  [$gate findITerm CLK] connect $tap
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  $gate setLocation {*}[$best getLocation]
+  $gate setPlacementStatus PLACED
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in [lrange $clock_buffers 0 end-1]} {
+      [$iterm getInst] swapMaster [[ord::get_db] findMaster $memory_clock_buffer]
+    }
+  }
 }
 
 # Port budgets now count from the mean arrival of the tree.

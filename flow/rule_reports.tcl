@@ -121,8 +121,8 @@ foreach net [$block getNets] {
   set leaf 0
   set pins {}
   foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    lappend pins [list $x $y]
+    set box [$iterm getBBox]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     set master [[$iterm getInst] getMaster]
     set pin_name [[$iterm getMTerm] getName]
     if {($pin_name eq "CLK" && [string match *DFF* [$master getName]]) || ($pin_name eq "CLK" && [string match SDF* [$master getName]])
@@ -134,7 +134,7 @@ foreach net [$block getNets] {
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
@@ -144,8 +144,8 @@ foreach net [$block getNets] {
     if {$via || $layer_name in $clock_trunk_layers} continue
     set near 0
     foreach pin $pins {
-      lassign $pin px py
-      if {$x1 > $px - $pin_reach && $x2 < $px + $pin_reach && $y1 > $py - $pin_reach && $y2 < $py + $pin_reach} {
+      lassign $pin px1 py1 px2 py2
+      if {$x1 > $px1 - $pin_reach && $x2 < $px2 + $pin_reach && $y1 > $py1 - $pin_reach && $y2 < $py2 + $pin_reach} {
         set near 1
         break
       }
