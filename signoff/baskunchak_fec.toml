@@ -121,6 +121,12 @@ from = ["u_ring_node.u_core_side.response_data", "u_ring_node.u_core_side.respon
 to = ["u_ring_node.response_value", "u_ring_node.response_type"]
 reason = "response held by the core side until the request falls, taken when the synchronized acknowledge is seen"
 
+# POWER GOAL
+# Block power at the workload, the specification's target since release 1.1
+[[goal]]
+figure = "power_mw"
+max = 48
+
 # POWER
 # Bumps on a 40 um checkerboard over the block, each feeding its M9 strap at three points across
 # its pad (doc/plan.rst, Power feed)
