@@ -188,3 +188,9 @@ signoff:
 check-skew: $(BUILD)/finish/done
 	SKEW_CORNER=slow $(LAYOUT) scripts/check_skew.tcl
 	SKEW_CORNER=fast $(LAYOUT) scripts/check_skew.tcl
+
+# Each memory's own clock gate: place, clock arrivals and gating check at SS and FF
+.PHONY: memory-gates
+memory-gates: $(BUILD)/finish/done
+	GATE_CORNER=slow $(LAYOUT) scripts/report_memory_gates.tcl
+	GATE_CORNER=fast $(LAYOUT) scripts/report_memory_gates.tcl

@@ -72,6 +72,7 @@ step utilization_placed make --no-print-directory check-utilization
 step utilization_routed routed_utilization
 step utilization_by_stage utilization_by_stage
 step clock_skew make --no-print-directory check-skew
+step memory_gates make --no-print-directory memory-gates
 
 # SIGN-OFF
 step signoff whole_signoff
