@@ -43,12 +43,12 @@ $(1): $(BUILD)/$(1)/done
 endef
 
 $(eval $(call stage,synth,$(RTL_FILES) tools/synth.tcl $(S)/common.tcl $(SDC),,$(SYNTHESIS)))
-$(eval $(call stage,floorplan,flow/floorplan.tcl $(S)/common.tcl $(S)/floorplan.tcl $(S)/scan.tcl $(BUILD)/synth/$(TOP).v,synth,$(LAYOUT) flow/floorplan.tcl))
+$(eval $(call stage,floorplan,flow/floorplan.tcl $(S)/common.tcl $(S)/floorplan.tcl $(S)/pins.tcl $(S)/scan.tcl $(BUILD)/synth/$(TOP).v,synth,$(LAYOUT) flow/floorplan.tcl))
 $(eval $(call stage,rules,flow/rules.tcl $(S)/common.tcl $(S)/rules.tcl $(BUILD)/floorplan/floorplan.odb,floorplan,$(LAYOUT) flow/rules.tcl))
 $(eval $(call stage,pdn,flow/pdn.tcl $(S)/common.tcl $(S)/rules.tcl $(S)/pdn.tcl $(BUILD)/rules/rules.odb,rules,$(LAYOUT) flow/pdn.tcl))
 $(eval $(call stage,scan,flow/scan_swap.tcl $(S)/common.tcl $(S)/scan.tcl $(BUILD)/pdn/pdn.odb,pdn,$(LAYOUT) flow/scan_swap.tcl))
 $(eval $(call stage,global_place,flow/global_place.tcl $(S)/common.tcl $(S)/scan.tcl $(S)/place.tcl $(SDC) $(BUILD)/scan/scan.odb $(BUILD)/rules/padding.tcl,scan,$(LAYOUT) flow/global_place.tcl))
-$(eval $(call stage,cts,flow/cts.tcl $(S)/common.tcl $(S)/place.tcl $(S)/cts.tcl tools/hooks.tcl $(SDC) $(BUILD)/place/place.odb $(BUILD)/rules/padding.tcl,place,$(LAYOUT) flow/cts.tcl))
+$(eval $(call stage,cts,flow/cts.tcl flow/clock_trunks.tcl $(S)/common.tcl $(S)/place.tcl $(S)/cts.tcl $(S)/rules.tcl tools/hooks.tcl $(SDC) $(BUILD)/place/place.odb $(BUILD)/rules/padding.tcl $(BUILD)/rules/clock_layers.tcl,place,$(LAYOUT) flow/cts.tcl))
 $(eval $(call stage,route,flow/route.tcl flow/clock_trunks.tcl $(S)/common.tcl $(S)/place.tcl $(S)/cts.tcl $(SDC) $(BUILD)/cts/cts.odb $(BUILD)/rules/padding.tcl $(BUILD)/rules/clock_layers.tcl,cts,$(LAYOUT) flow/route.tcl))
 $(eval $(call stage,eco,flow/eco.tcl flow/clock_trunks.tcl $(S)/common.tcl $(S)/place.tcl $(S)/cts.tcl $(SDC) $(BUILD)/route/route.odb $(BUILD)/rules/padding.tcl $(BUILD)/rules/clock_layers.tcl,route,$(LAYOUT) flow/eco.tcl))
 $(eval $(call stage,finish,flow/finish.tcl $(S)/common.tcl $(S)/finish.tcl $(S)/place.tcl $(SDC) $(BUILD)/eco/eco.odb,eco,$(LAYOUT) flow/finish.tcl))

@@ -179,6 +179,12 @@ Pins
 
 Pins use M4 and M5 only, so none lands on a reserved M6 or M7 track.
 
+The pins are frozen at release 1.0, which the chip was given. The pin placer orders the pins
+within each stretch by the netlist, and the release 1.1 netlist moved 328 of their 401
+rectangles along their edges. The floorplan therefore puts every pin back where release 1.0's
+routed block has it, from ``flow/settings/pins.tcl``, which ``scripts/freeze_pins.tcl`` wrote
+from that block. ``make check-abstract`` compares the abstract's pins with release 1.0's.
+
 Manufacturability rules
 -----------------------
 
@@ -287,6 +293,18 @@ that leaf's input, so that it is clocked with the flops around it rather than by
 own. Joined to the leaf itself, the memory's clock pin (25 fF) slowed that leaf's edge past
 60 ps at the typical corner. After the tree the SDC is read again, so that the port budgets
 count from the mean arrival at the registers.
+
+From release 1.1 the eight frame-store macros and the record FIFO have clock gates of their
+own (:doc:`plan`, Power). Such a memory keeps its gate, and the gate is a sink of the core
+clock's tree. Before the tree is built the gate is put beside the memory's clock pin, 2.5 um
+off the macro's edge, just outside its halo. The tree builder gives each gated net a buffer of
+its own beside the gate and balances the gate's latency against the flops', so the memories'
+clock arrives within the flops' spread (27.4 ps of skew in the core domain at SS, against
+66.1 ps in release 1.0). Joined after the tree beside the nearest leaf buffer, as the
+histogram's buffer is, a gate drove up to 120 um of wire to a far memory, and the core skew
+came to 83 to 98 ps at SS. The gate's enable is the macro's enable, one level of logic behind
+the request and role flops, and its test enable is ``scan_en``, which keeps every memory clock
+running in the shift mode as before.
 
 .. list-table::
    :header-rows: 1

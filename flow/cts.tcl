@@ -42,10 +42,16 @@ proc tree_source {net} {
 # MEMORY CLOCK PINS
 # The memories join the register tree after it is built, beside the nearest leaf buffer grown
 # from their clock net (the port or a clock gate), so that they are clocked with the flops around
-# them and not by a tree of their own. A memory behind a clock gate of its own joins through
-# that gate, whose clock pin is taken off the net until then.
+# them and not by a tree of their own.
+#
+# A memory behind a clock gate of its own stays on its gate, and the gate goes into the tree as
+# one of its sinks. The gate stands beside the memory's clock pin, just outside the halo, and
+# the tree builder gives the gated net a buffer of its own there and balances the gate's
+# latency against the flops'. Joined after the tree beside the nearest leaf instead, the gate
+# drove up to 120 um of wire to a far memory, which then took the core clock up to 60 ps after
+# the latest flop.
 set memory_clocks {}
-set memory_gates {}
+set gap [expr {round($memory_gate_gap * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
@@ -56,14 +62,24 @@ foreach inst [$block getInsts] {
       set gate [$iterm getInst]
     }
   }
-  if {$gate ne "" && [llength [$net getITerms]] == 2} {
-    set gate_clock [$gate findITerm CLK]
-    dict set memory_gates [$inst getName] [list [$gate getName] [[$gate_clock getNet] getName]]
-    $gate_clock disconnect
-  } else {
+  if {$gate eq "" || [llength [$net getITerms]] != 2} {
     dict set memory_clocks [$inst getName] [$net getName]
     $pin disconnect
+    continue
   }
+
+  # Beside the pin, on the macro edge that the pin lies on
+  lassign [$pin getAvgXY] found x y
+  set box [$inst getBBox]
+  set width [[$gate getMaster] getWidth]
+  set height [[$gate getMaster] getHeight]
+  set edges [list \
+    [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap - $width}] [expr {$y - $height / 2}]] \
+    [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap}] [expr {$y - $height / 2}]] \
+    [expr {$y - [$box yMin]}] [list [expr {$x - $width / 2}] [expr {[$box yMin] - $gap - $height}]] \
+    [expr {[$box yMax] - $y}] [list [expr {$x - $width / 2}] [expr {[$box yMax] + $gap}]]]
+  $gate setLocation {*}[lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+  $gate setPlacementStatus PLACED
 }
 
 # CLOCK TREES
@@ -84,10 +100,14 @@ foreach candidate [$block getInsts] {
   }
 }
 
-# The leaf buffer nearest to a memory's clock pin among those grown from its clock net
-proc nearest_leaf {memory root} {
-  upvar #0 leaves leaves block block
-  lassign [[[$block findInst $memory] findITerm clk] getAvgXY] found x y
+# A memory's clock pin is a heavy load, so it gets a buffer of its own beside the nearest leaf,
+# driven from the leaf's input: it is then clocked with that leaf's flops without slowing their
+# clock edge. The buffer is the largest of the tree's sizes, not the leaf's own, which can be
+# too small for the pin (a BUFx4 clocked one memory 61 ps after the latest flop of its domain).
+dict for {name root} $memory_clocks {
+  set memory [$block findInst $name]
+  set pin [$memory findITerm clk]
+  lassign [$pin getAvgXY] found x y
   set best ""
   set best_distance 1e12
   foreach leaf $leaves {
@@ -99,53 +119,24 @@ proc nearest_leaf {memory root} {
     }
   }
   if {$best eq ""} {
-    error "no leaf buffer on $root found for the memory $memory"
+    error "no leaf buffer on $root found for the memory $name"
   }
-  return $best
-}
-
-# A memory's clock pin is a heavy load, so it gets a buffer of its own beside the nearest leaf,
-# driven from the leaf's input: it is then clocked with that leaf's flops without slowing their
-# clock edge. The buffer is the largest of the tree's sizes, not the leaf's own, which can be
-# too small for the pin (a BUFx4 clocked one memory 61 ps after the latest flop of its domain).
-dict for {name root} $memory_clocks {
-  set best [nearest_leaf $name $root]
   set clock_net [odb::dbNet_create $block "${name}_clock"]
   $clock_net setSigType CLOCK
   set driver [odb::dbInst_create $block [[ord::get_db] findMaster $memory_clock_buffer] "${name}_clock_buffer"]
   [$driver findITerm A] connect [[$best findITerm A] getNet]
   [$driver findITerm Y] connect $clock_net
-  [[$block findInst $name] findITerm clk] connect $clock_net
+  $pin connect $clock_net
   $driver setLocation {*}[$best getLocation]
   $driver setPlacementStatus PLACED
-}
-
-# A memory's own clock gate takes that buffer's place, at a size that drives the pin as fast as
-# the buffer does (38 against 36 ps into 30 fF at SS). Its clock pin loads the leaf's input net
-# with 5.7 fF, against 2.3 fF for the buffer, so the driver of that net is raised to the
-# largest tree buffer. With a BUFx8 left there the core clock's skew was 83.3 ps at SS, and
-# 69.3 ps with the driver raised.
-dict for {name gate_and_root} $memory_gates {
-  lassign $gate_and_root gate_name root
-  set best [nearest_leaf $name $root]
-  set gate [$block findInst $gate_name]
-  set tap [[$best findITerm A] getNet]
-  $gate swapMaster [[ord::get_db] findMaster $memory_clock_gate]
-  [$gate findITerm CLK] connect $tap
-  [[$gate findITerm GCLK] getNet] setSigType CLOCK
-  $gate setLocation {*}[$best getLocation]
-  $gate setPlacementStatus PLACED
-  foreach iterm [$tap getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in [lrange $clock_buffers 0 end-1]} {
-      [$iterm getInst] swapMaster [[ord::get_db] findMaster $memory_clock_buffer]
-    }
-  }
 }
 
 # Port budgets now count from the mean arrival of the tree.
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
+# Repair prices the trunks on the layers that they will be routed on.
+source flow/clock_trunks.tcl
 
 # REPAIR
 estimate_parasitics -placement

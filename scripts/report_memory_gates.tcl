@@ -1,8 +1,9 @@
 source flow/settings/common.tcl
 source flow/settings/views.tcl
-# Each memory's clock gate on the routed block at one corner (GATE_CORNER slow or fast): its
-# cell and place against the memory's clock pin, the clock arrival at the gate and at the pin,
-# and the slack of the gating check on its enable in the functional mode.
+# Each memory's own clock gate on the routed block at one corner (GATE_CORNER slow or fast): its
+# cell, the tree's buffers between it and the memory, its place against the memory's clock pin,
+# the clock arrival at the gate and at the pin, and the slack of the gating check on its enable
+# in the functional mode.
 set corner $::env(GATE_CORNER)
 set out_dir $build/skew
 file mkdir $out_dir
@@ -41,28 +42,42 @@ proc check_slack {pin kind} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report [open $out_dir/memory_gates_$corner_tag($corner).rpt w]
-puts $report [format "%-44s %-20s %8s %8s %8s %8s %8s" memory gate distance gate_clk memory_clk setup hold]
+puts $report [format "%-44s %-20s %7s %8s %8s %8s %8s %8s" memory gate buffers distance gate_clk memory_clk setup hold]
 set gates 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
+  # Up from the clock pin through buffers that drive nothing else, to a clock gate
   set clock_net [[$inst findITerm clk] getNet]
   set gate ""
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-      set gate [$iterm getInst]
+  set buffers 0
+  while {$gate eq "" && [llength [$clock_net getITerms]] == 2} {
+    set driver ""
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set gate $driver
+    } elseif {[$driver findITerm A] ne "NULL"} {
+      set clock_net [[$driver findITerm A] getNet]
+      incr buffers
+    } else {
+      break
     }
   }
-  if {$gate eq "" || [llength [$clock_net getITerms]] != 2} continue
+  if {$gate eq ""} continue
   incr gates
   lassign [[$inst findITerm clk] getAvgXY] found px py
   lassign [[$gate findITerm GCLK] getAvgXY] found gx gy
   set distance [format %.1f [expr {(abs($px - $gx) + abs($py - $gy)) / double($dbu)}]]
   set name [$gate getName]
-  puts $report [format "%-44s %-20s %8s %8s %8s %8s %8s" [string map {\\ {}} [$inst getName]] [[$gate getMaster] getName] $distance \
+  puts $report [format "%-44s %-20s %7s %8s %8s %8s %8s %8s" [string map {\\ {}} [$inst getName]] [[$gate getMaster] getName] $buffers $distance \
     [arrival [get_pins $name/CLK]] [arrival [get_pins [$inst getName]/clk]] \
     [check_slack [get_pins $name/ENA] max] [check_slack [get_pins $name/ENA] min]]
 }
-puts $report "distance in um from the gate's output to the memory's clock pin; arrivals and slacks in ps at $corner_tag($corner)"
+puts $report "buffers between gate and memory; distance in um from the gate's output to the memory's clock pin; arrivals and slacks in ps at $corner_tag($corner)"
 close $report
 if {$gates != 9} {
   error "$gates memories behind a clock gate of their own, 9 expected"

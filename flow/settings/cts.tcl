@@ -1,7 +1,8 @@
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
-set memory_clock_gate ICGx8DC_ASAP7_75t_L
+# Distance from a memory's edge to its own clock gate, just beyond the 2 um halo, in um
+set memory_gate_gap 2.5
 set clock_buffer_pattern {BUFx*_ASAP7_75t_L}
 # Hold slack kept in hand at both corners, in ps
 set hold_margin 5
