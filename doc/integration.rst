@@ -7,12 +7,19 @@ copies, one for each OTU2e lane. These notes give what the chip needs to place, 
 and test the copies. The ports and registers are specified in :doc:`interface`, and the
 floorplan, power grid and clock trees of the block in :doc:`plan_floorplan`.
 
-The block signed off in run 07, the whole sign-off of commit ff927f9 from a clean checkout
-that gave ``SIGNOFF PASS`` (run record "Setup margin, scan enable timing and the outline
-goal"). Every figure below names the run that made it. Release 1.0 is commit 91b4809. Its
-release run, from a clean checkout at the sign-off's release bars, also gave ``SIGNOFF PASS``,
-with the figures of run 07 and a routed block and views byte for byte equal to those of run 07
-(run record "Release 1.0").
+These notes describe the block of release 1.1. It signed off in run 10, the whole sign-off of
+commit 14a5c06 from a clean checkout that gave ``SIGNOFF PASS`` (run record "Release 1.1:
+memory clock gates"). Every figure below names the run that made it. The release commit of
+release 1.1 and its release run are given in the README's Release 1.1 section.
+
+Release 1.1 adds a clock gate in front of each of the eight frame-store macros and the record
+FIFO macro, inside the block, so that each of them is clocked only in the cycles that it is
+enabled in. For the chip this lowers the block's power at the workload from 58.3 to 39.3 mW
+(see `Power`_), and the timing models give new clock latencies (see `Clocks`_). The function,
+the ports and their budgets are unchanged. The floorplan, the pins and the abstract are those
+of release 1.0, and ``make check-abstract`` found run 10's abstract equal to release 1.0's.
+
+Release 1.0 is commit 91b4809 (tag ``release-1.0``).
 
 Hand-off views
 --------------
@@ -21,8 +28,8 @@ Hand-off views
 ``build/handoff`` (``$(BUILD)/handoff`` when ``BUILD`` is given on the command line). Logs,
 the copies of the constraints used for the timing models and the reports of the checks go to
 ``build/handoff_run``. ``make signoff`` builds the views too. None of the view files is
-committed. In run 07 the whole ``make signoff`` took 59 minutes 43 seconds of wall clock at
-eight threads, of which the views and their checks took 162 s. The rule script that derives
+committed. In run 10 the whole ``make signoff`` took 57 minutes 25 seconds of wall clock at
+eight threads, of which the views and their checks took 107 s. The rule script that derives
 the manufacturability rules is ``flow/rules.tcl`` with its settings in
 ``flow/settings/rules.tcl``, and ``flow/rule_reports.tcl`` writes its three reports.
 
@@ -33,13 +40,13 @@ the manufacturability rules is ``flow/rules.tcl`` with its settings in
      - file in ``build/handoff``
      - made by
      - the check of ``make views`` compares it with
-     - size, run 07
+     - size, run 10
    * - layout
      - ``baskunchak_fec.gds``
      - ``make gds`` (KLayout merge of the routed DEF), copied by ``make views``
      - the routed DEF, with one top cell ``baskunchak_fec`` whose extent is the die and no
        cell without shapes but the three memories
-     - 152 MB
+     - 149 MB
    * - abstract
      - ``baskunchak_fec.lef``
      - ``flow/views_abstract.tcl``
@@ -67,23 +74,23 @@ the manufacturability rules is ``flow/rules.tcl`` with its settings in
      - ``flow/views_netlist.tcl``
      - the routed database's instance and port counts less taps, fill and decap, linked
        against the kit's cells and the memories
-     - 10.5 MB, 58,728 instances
+     - 10.4 MB, 57,070 instances
    * - physical netlist, with supply connections
      - ``baskunchak_fec_physical.v``
      - ``flow/views_netlist.tcl``
      - the routed database's instance and port counts, linked in the same way
-     - 21.8 MB, 203,089 instances
+     - 21.9 MB, 205,363 instances
    * - parasitics, SS, TT and FF
      - ``spef/baskunchak_fec_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - ``flow/views_timing.tcl``
      - the logical netlist, with every net that has a load annotated and none in part
-     - 118 MB each
+     - 115 MB each
    * - constraints, functional and shift mode
      - ``sdc/baskunchak_fec_func.sdc``, ``_shift.sdc``
      - ``flow/views_sdc.tcl``
      - the logical netlist (every object found), the committed mode's three clock periods,
        and :doc:`interface` (``scan_en`` held at 0 in the functional mode)
-     - 172 kB each
+     - 171 kB each
    * - rule reports
      - ``rules/rule_reserved_tracks.rpt``, ``rule_clock_trunks.rpt``, ``rule_padding.rpt``
      - ``make rule-reports`` on the ECO stage's database, copied by ``make views``
@@ -120,8 +127,8 @@ The views are made as follows:
 - The memories are the kit's abstract macros and have no layout, so the merged GDS has none
   for them either. The chip's own merge must allow for that, as the block's does.
 - The rule reports are those of the ECO stage's database, before fill and decap cells are
-  added. On run 07's filled database (``RULES_STAGE=final``) the three reports also read
-  zero.
+  added. In run 10 they read zero. On run 07's filled database (``RULES_STAGE=final``) the
+  three reports also read zero. We did not run them on run 10's filled database.
 
 ``make views`` stops at the first check that fails. The checks of the views were seen to fail
 on copies of the views from ``make views`` on a clean checkout of commit 6d46036 (not a
@@ -146,7 +153,7 @@ the core inside it is 257.526 by 184.140 um. Both are frozen with the RTL (:doc:
 freeze). Sixteen copies take 0.786 mm2 of the die before the space between them. Every pin is
 a 24 by 84 nm shape on the outline, on M4 on the west and east edges and on M5 on the north
 and south edges. ``make check-abstract`` checks the outline and every pin of the abstract
-against release 1.0's abstract.
+against release 1.0's abstract. In run 10 it passed, so the pins below are release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +162,7 @@ against release 1.0's abstract.
      - edge
      - layer
      - bits
-     - stretch of the edge, run 07
+     - stretch of the edge, run 10 and release 1.0
    * - lane input, ``clk_lane``, ``rst_lane_n``
      - west
      - M4
@@ -214,7 +221,8 @@ every 5 um. On M9 each net has a pair of straps 5 um apart in every 20 um.
      - 16.998 + 20 k um (k = 0 to 12) and 21.998 + 20 k um (k = 0 to 11)
      - 9.390 + 10 k um, k = 0 to 17
 
-The M9 straps are the block's supply pins, at full height. The abstract also lists the ends of
+The M9 straps are the block's supply pins, at full height. In run 10 they are release 1.0's,
+since ``make check-abstract`` compares the supply pins too. The abstract also lists the ends of
 the M8 straps at the west and east edges as pin shapes, which the chip need not use. The chip
 must connect VDD and VSS to the M9 straps of every copy from its bumps above the block, since
 the block draws all of its current through them.
@@ -247,18 +255,42 @@ measured at the bumps over each copy:
    :header-rows: 1
 
    * - rail
-     - block's own drop, run 07
+     - block's own drop, run 10
      - left for the chip's grid
    * - VDD
-     - 1.03%
-     - 0.97%
+     - 0.68%
+     - 1.32%
    * - VSS
-     - 0.77%
-     - 1.23%
+     - 0.54%
+     - 1.46%
 
-The drop was computed with the sign-off's power at the workload, 58.3 mW for the block (run
-07), of which 48.1 mW is in the memories, so sixteen copies draw about 0.93 W. The memories'
-share rests on their typical views and the specification's stated power (see `Memories`_).
+The drop was computed with the sign-off's power at the workload, the bench's workload run on
+the routed netlist with its extracted parasitics at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at the workload
+     - release 1.0, run 07
+     - release 1.1, run 10
+   * - block
+     - 58.3 mW
+     - 39.3 mW
+   * - memories
+     - 48.1 mW
+     - 29.3 mW
+   * - sixteen copies
+     - 0.93 W
+     - 0.63 W
+
+In release 1.1 every memory is clocked only in the cycles that it is enabled in, the eight
+frame-store macros and the record FIFO through clock gates of their own and the histogram
+through the analyzer's clock gate. A frame-store macro is enabled in 9.3 to 9.7% of the core
+cycles at the workload (run 10). The memories' figure adds the specification's stated power
+(3 mW for each frame-store macro and 1 mW for each of the other two, 26 mW in all) to the
+3.3 mW that their typical-only views give, so it and the block's power are estimates, and so
+is the drop (see `Memories`_). The specification allows the block 48 mW from release 1.1
+(:doc:`plan`, Power).
 
 Reserved tracks
 ---------------
@@ -289,7 +321,7 @@ track, every fourth one is reserved.
 
 The block keeps every shape of its own, supply included, at least the layer's spacing (32 nm)
 from a reserved wire of 32 nm, and the routed block's rule report counts zero shapes there
-(run 07). The abstract leaves a band of 96 nm open around each reserved track and obstructs
+(run 10). The abstract leaves a band of 96 nm open around each reserved track and obstructs
 the rest of M6 and M7. A chip wire on a reserved track then keeps the
 layer's spacing from the obstruction.
 
@@ -322,26 +354,32 @@ functional mode.
    * - ``clk_core``
      - 1.176 ns
      - M5, south edge, x = 130.764 um
-     - 205.0 to 280.0 ps
-     - 156.9 to 224.1 ps
-     - 128.9 to 193.4 ps
+     - 221.4 to 259.6 ps
+     - 169.7 to 198.3 ps
+     - 140.7 to 164.7 ps
    * - ``clk_lane``
      - 5.767 ns
      - M4, west edge, y = 72.204 um
-     - 132.9 to 148.1 ps
-     - 103.4 to 113.7 ps
-     - 86.6 to 94.1 ps
+     - 133.2 to 147.4 ps
+     - 103.0 to 112.8 ps
+     - 85.9 to 93.2 ps
    * - ``clk_ring``
      - 10.0 ns
      - M5, north edge, x = 230.412 um
-     - 50.7 to 56.0 ps
-     - 39.0 to 43.3 ps
-     - 32.5 to 36.2 ps
+     - 51.0 to 56.4 ps
+     - 39.1 to 43.5 ps
+     - 32.6 to 36.5 ps
 
-The pin positions and latencies are from run 07. The latencies are the models' minimum
-and maximum clock tree paths for a rising edge with no slew at the pin, which include the
-block's derates. The chip's tree should deliver each clock to the block's pin that much ahead
-of its own registers on the paths to and from the block.
+The pin positions are release 1.0's, unchanged in run 10, and the latencies are from run 10.
+The latencies are the models' minimum and maximum clock tree paths for a rising edge with no
+slew at the pin, which include the block's derates. The chip's tree should deliver each clock
+to the block's pin that much ahead of its own registers on the paths to and from the block.
+
+In release 1.1 the clock pins of the eight frame-store macros and the record FIFO are behind
+clock gates of their own inside the block, and the core clock's tree balances these gates with
+the flops (:doc:`plan_floorplan`, Clocking). The chip still sees only the three clock pins, and
+no pin has changed. The spread of the ``clk_core`` latency at SS is 38.2 ps in run 10,
+against 75.0 ps in run 07.
 
 Port budgets
 ------------
@@ -359,7 +397,7 @@ except ``rec_ready``, which is the load enable of the record output register.
      - clock
      - input delay, max
      - output delay, max
-     - clock-to-output in the models, SS, run 07
+     - clock-to-output in the models, SS, run 10
    * - ``lane_valid``, ``lane_sof``, ``lane_data``
      - ``clk_lane``
      - 2.9 ns
@@ -369,12 +407,12 @@ except ``rec_ready``, which is the load enable of the record output register.
      - ``clk_core``
      - \-
      - 0.47 ns
-     - 378.4 to 484.5 ps (with the record outputs)
+     - 393.0 to 536.1 ps (with the record outputs)
    * - ``rec_valid``, ``rec_data``
      - ``clk_core``
      - \-
      - 0.59 ns
-     - 378.4 to 484.5 ps (with the payload outputs)
+     - 393.0 to 536.1 ps (with the payload outputs)
    * - ``rec_ready``
      - ``clk_core``
      - 0.59 ns
@@ -389,12 +427,12 @@ except ``rec_ready``, which is the load enable of the record output register.
      - ``clk_ring``
      - \-
      - 5.5 ns
-     - 204.0 to 228.1 ps
+     - 204.4 to 236.9 ps
    * - ``scan_in``, ``scan_out``
      - the chain's clock
      - 20% of the period
      - 20% of the period
-     - 474.3 to 666.6 ps (core chains), 421.4 to 455.4 ps (lane), 336.8 ps (ring)
+     - 510.1 to 665.7 ps (core chains), 416.3 to 419.7 ps (lane), 320.4 ps (ring)
    * - ``scan_en``
      - ``clk_core``, in the shift mode
      - 20% of the period
@@ -414,9 +452,9 @@ clock-to-output counts from the clock pin at 4 fF and no clock slew.
 Hold
 ~~~~
 
-Hold inside the block at FF was +9.2 ps in run 07, judged with the specification's 10 ps of
-hold uncertainty and the block's derates (+30.4 ps at SS). Flat timing at the chip reads hold
-inside a block a few picoseconds worse than the block alone, and the 9.2 ps are all the margin
+Hold inside the block at FF was +8.0 ps in run 10, judged with the specification's 10 ps of
+hold uncertainty and the block's derates (+30.3 ps at SS). Flat timing at the chip reads hold
+inside a block a few picoseconds worse than the block alone, and the 8.0 ps are all the margin
 that the block leaves for that difference. The chip's flat timing at FF should read each copy
 with the block's logical netlist and its FF parasitics, one corner a session.
 
@@ -528,40 +566,43 @@ The memories are not on the chains, and no chain ends on the first stage of a sy
      - 182
      - no
 
-The lengths are from run 07, traced in its routed DEF from each ``scan_in`` through the
-flops' scan inputs to ``scan_out``. They hold 8,444 scan flops.
+The lengths are from run 10, where the scan shift check traced each chain in the routed
+netlist from its ``scan_in`` through the flops' scan inputs to ``scan_out`` and shifted a
+pattern through it. They hold 8,444 scan flops and equal those of run 07.
 
-``scan_en`` drives the scan enables of the flops and the test enables of the four clock gates
-through its own buffer tree. It must be held at 0 in functional operation. In the shift mode
-every clock runs at 10 ns, and ``scan_en`` is timed as an input on ``clk_core``, with 20% of
-the period (2 ns) outside the block and a minimum input delay of 0, counted from the mean
-``clk_core`` arrival at the core registers. A change of ``scan_en`` must therefore reach the
-pin no earlier than a ``clk_core`` edge as those registers see it, and no later than 2 ns after
-it. Its paths to the lane and ring flops are timed as crossings, within 10 ns and with no hold
-check, so the tester must change ``scan_en`` while ``clk_lane`` and ``clk_ring`` are stopped, or
-at least 1 ns away from their edges, which covers the spread of the arrivals below with the
-flops' setup and hold. Inside the block a change takes the times below from the pin to the
-enables.
+``scan_en`` drives the scan enables of the flops and the test enables of the 13 clock gates
+through its own buffer tree. It must be held at 0 in functional operation. Four of the gates
+belong to the engine, the BCH decoder and the analyzer, and nine to the frame-store macros and
+the record FIFO. While ``scan_en`` is high every gate is held open, so every memory clock runs
+in the shift mode, as in release 1.0. In that mode every clock runs at 10 ns, and ``scan_en``
+is timed as an input on ``clk_core``, with 20% of the period (2 ns) outside the block and a
+minimum input delay of 0, counted from the mean ``clk_core`` arrival at the core registers. A
+change of ``scan_en`` must therefore reach the pin no earlier than a ``clk_core`` edge as those
+registers see it, and no later than 2 ns after it. Its paths to the lane and ring flops are
+timed as crossings, within 10 ns and with no hold check, so the tester must change ``scan_en``
+while ``clk_lane`` and ``clk_ring`` are stopped, or at least 1 ns away from their edges, which
+covers the spread of the arrivals below with the flops' setup and hold. Inside the block a
+change takes the times below from the pin to the enables.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - scan flops (8,444)
-     - clock gates (4)
+     - clock gates (13)
      - source
    * - SS
-     - 113.6 to 501.0 ps
-     - 222.6 to 415.0 ps
-     - run 07
+     - 114.7 to 503.5 ps
+     - 180.4 to 405.0 ps
+     - run 10
    * - TT
-     - 85.5 to 364.9 ps
-     - 169.2 to 309.8 ps
-     - run 07
+     - 86.1 to 362.4 ps
+     - 135.5 to 310.5 ps
+     - run 10
    * - FF
-     - 70.1 to 288.0 ps
-     - 139.0 to 251.3 ps
-     - run 07
+     - 70.6 to 285.8 ps
+     - 109.1 to 258.9 ps
+     - run 10
 
 Each entry is the earliest and latest arrival at the enables, measured on the routed block
 with its extracted wires and the block's derates, from the pin with no input slew. ``make
