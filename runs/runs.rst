@@ -160,3 +160,13 @@ figure was not measured. The record of each run is the file named in the first c
      - \-
      - \-
      - \-
+   * - :doc:`10_release_1_1`
+     - release 1.1, memory clock gates (14a5c06)
+     - whole sign-off, GDS, views, SIGNOFF PASS, 39.3 mW
+     - +0.150
+     - 0
+     - +0.0080
+     - 0
+     - 0
+     - 50,309
+     - 8,119

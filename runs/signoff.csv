@@ -1,15 +1,15 @@
 name,figure,value
 baskunchak_fec,bench_decode_cycles,2325
-baskunchak_fec,cell_area_um2,8238.14
+baskunchak_fec,cell_area_um2,8118.57
 baskunchak_fec,core_area_um2,47420.8
 baskunchak_fec,die_area_um2,49145.2
 baskunchak_fec,excepted_endpoints,3218
 baskunchak_fec,exceptions,11
-baskunchak_fec,hold_slack_ns,0.009152
+baskunchak_fec,hold_slack_ns,0.008006
 baskunchak_fec,max_delays_ns,16.943
 baskunchak_fec,period_ns,1.176
-baskunchak_fec,power_mw,58.3117
-baskunchak_fec,setup_slack_ns,0.160435
-baskunchak_fec,synth_cells,50334
-baskunchak_fec,timed_endpoints,47338
-baskunchak_fec,wire_length_um,780121
+baskunchak_fec,power_mw,39.3287
+baskunchak_fec,setup_slack_ns,0.150197
+baskunchak_fec,synth_cells,50309
+baskunchak_fec,timed_endpoints,47365
+baskunchak_fec,wire_length_um,758330
