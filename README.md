@@ -9,57 +9,74 @@ corrected bits and the decoder settings are reached over the chip's register rin
 
 <img src="doc/layout.png" alt="routed layout" width="400">
 
-The picture is the routed block of run 07, which release 1.0 rebuilt byte for byte
-(`make picture`), with the supply straps left out.
-The ten memories are the light green blocks.
+The picture is the routed block of run 10, which is release 1.1's (`make picture`), with the
+supply straps left out. The ten memories are the light green blocks.
 
 ## Status
 
-**Signed off.** A whole sign-off from a clean checkout of commit `ff927f9` gave
+**Signed off.** A whole sign-off from a clean checkout of commit `14a5c06` (run 10) gave
 `SIGNOFF PASS` (28 checks pass, the rest not applicable), and all of the project's own checks
-passed on the same build. `signoff/pending` is empty. The outline is frozen (doc/plan.rst, RTL
-freeze) and stands in the locked limits as a goal on the die area; the one RTL change since
-the freeze is listed there with its reason.
+passed on the same build. `signoff/pending` is empty. The outline and the pins are frozen
+(doc/plan.rst, RTL freeze), the die area stands in the locked limits as a goal, and the abstract
+is checked against release 1.0's. The RTL changes since the freeze are listed there with their
+reasons.
 
 Timing and power through the memories rest on their typical-only views and are estimates there.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns (850 MHz) | setup slack +0.160 ns (func), +0.804 ns (shift) | 07 |
-| hold at SS and FF | met, 10 ps uncertainty | +0.0092 ns (FF), +0.030 ns (SS) | 07 |
-| lane 173.4 MHz, ring 100 MHz, shift 100 MHz | met | met in both modes at every corner | 07 |
-| `scan_en` in the shift mode | timed at 10 ns | 2 ns budget on `clk_core`, met; 114 to 501 ps to the enables at SS | 07 |
-| clock skew per domain | 80 ps | core 66.1, lane 7.8, ring 1.4 ps at SS (arrival spread, memories included) | 07, own check |
-| clock slew at TT | 60 ps | 28.6 ps | 07 |
-| port budgets, drivers, loads | the specification's | sdc and clocks checks pass | 07 |
-| decode time per codeword | 2,500 core cycles | 2,325 (iteration limit 8); a drain takes 1,475 | 07, bench |
-| cells | about 50,000 (ceiling 100,000) | 50,334 synthesized, 58,718 routed | 07 |
-| utilization | 48% within one point | 46.88% placed, 47.61% routed | 07, own check |
-| outline | 1.4:1, frozen | die 261.522 x 187.920 um (49,145 um2, goal at most 49,146) | 07 |
-| SLVT share | at most 32% | 3.4% | 07, own check |
-| signal layers M1-M7, power M8-M9 | as stated | routing check passes | 07 |
-| reserved M6/M7 tracks, clock trunks on M5-M6, padding | 0, 0, 0 | 0, 0, 0 | 07, rule reports |
-| static IR drop per rail | 2% | VDD 1.03%, VSS 0.77% (40 um bump checkerboard) | 07 |
-| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass | 07 |
-| power at the workload | not limited | 58.3 mW, 48.1 mW of it in the memories (their Liberty and the specification's stated power) | 07 |
-| coverage | 90% lines and branches | 99.8% lines, 98.9% branches | 07 |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | 07 |
-| scan | 16 chains, each in one domain | 16 chains shift clean in the netlist simulation | 07, own check |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns (850 MHz) | setup slack +0.150 ns (func), +0.796 ns (shift) | 10 |
+| hold at SS and FF | met, 10 ps uncertainty | +0.0080 ns (FF), +0.030 ns (SS) | 10 |
+| lane 173.4 MHz, ring 100 MHz, shift 100 MHz | met | met in both modes at every corner | 10 |
+| `scan_en` in the shift mode | timed at 10 ns | 2 ns budget on `clk_core`, met; 115 to 504 ps to the enables at SS | 10 |
+| clock skew per domain | 80 ps | core 27.4, lane 6.5, ring 1.5 ps at SS (arrival spread, memories included) | 10, own check |
+| clock slew at TT | 60 ps | 27.1 ps | 10 |
+| port budgets, drivers, loads | the specification's | sdc and clocks checks pass | 10 |
+| decode time per codeword | 2,500 core cycles | 2,325 (iteration limit 8); a drain takes 1,475 | 10, bench |
+| cells | about 50,000 (ceiling 100,000) | 50,309 synthesized, 57,060 routed | 10 |
+| utilization | 48% within one point | 46.88% placed, 47.36% routed | 10, own check |
+| outline | 1.4:1, frozen | die 261.522 x 187.920 um (49,145 um2, goal at most 49,146), pins of release 1.0 | 10 |
+| SLVT share | at most 32% | 2.7% | 10, own check |
+| signal layers M1-M7, power M8-M9 | as stated | routing check passes | 10 |
+| reserved M6/M7 tracks, clock trunks on M5-M6, padding | 0, 0, 0 | 0, 0, 0 | 10, rule reports |
+| static IR drop per rail | 2% | VDD 0.68%, VSS 0.54% (40 um bump checkerboard) | 10 |
+| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass | 10 |
+| power at the workload | at most 48 mW (from release 1.1) | 39.3 mW, 29.3 mW of it in the memories (their Liberty and the specification's stated power) | 10 |
+| coverage | 90% lines and branches | 99.8% lines, 98.9% branches | 10 |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | 10 |
+| scan | 16 chains, each in one domain | 16 chains shift clean in the netlist simulation | 10, own check |
 
-"07" is the whole sign-off run of `make signoff SIGNOFF_ARGS=--record` on commit `ff927f9`
-from a clean checkout (runs/07_setup_margin.rst), which also gives the utilization after each
-stage. Two control mutants survive the sign-off's mutant check: 108 is caught by the drain
-read check that CI runs, and no output of its module can show 102 (runs/06). DRC is judged on
-the windows that the sign-off draws (103 of 513).
+"10" is the whole sign-off run of `make signoff SIGNOFF_ARGS=--record` on commit `14a5c06`
+from a clean checkout (runs/10_release_1_1.rst), which also gives the utilization after each
+stage and every figure of release 1.0 beside the new one. Two control mutants survive the
+sign-off's mutant check: 108 is caught by the drain read check that CI runs, and no output of
+its module can show 102 (runs/06). DRC is judged on the windows that the sign-off draws (103 of
+513 in a run); further draws are recorded in runs/10.
+
+## Release 1.1
+
+Release 1.1 cuts the block's power at the workload from 58.3 to 39.3 mW (sixteen copies from
+0.93 to 0.63 W) with the function, port timing, outline and pins of release 1.0. Each
+frame-store macro and the record FIFO is clocked through a clock gate of its own, opened by
+the macro's enable, so a memory sees clock edges only in the cycles that it is enabled in
+(runs/09_power_diagnosis.rst). For the chip:
+
+- the die, the pins and the abstract are those of release 1.0 (`make check-abstract`)
+- the clock pins' latencies in the timing models are new (doc/integration.rst, Clocks)
+- `scan_en` also drives the test enables of the nine new gates, which keep every memory clock
+  running in the shift mode as before
+- the static drop falls to 0.68% (VDD) and 0.54% (VSS) of the supply
+
+The release commit and its release run are recorded in runs/10_release_1_1.rst.
 
 ## Release 1.0
 
-Release 1.0 is commit `91b4809`. A clean checkout of it rebuilds the released block, its
-hand-off views and every check with `make signoff SIGNOFF_ARGS=--release`, and the views alone
-with `make views` (doc/integration.rst lists them). Its release run gave `SIGNOFF PASS` with
-every own check passing and the figures of run 07 above, which it compared with
-`runs/signoff.csv`; the routed block and its views were byte for byte those of run 07
-(runs/08_release.rst).
+Release 1.0 is commit `91b4809` (tag `release-1.0`). A clean checkout of it rebuilds the
+released block, its hand-off views and every check with `make signoff SIGNOFF_ARGS=--release`
+(`git checkout release-1.0`, or the commit, in a fresh clone), and the views alone with
+`make views`. Its release run gave `SIGNOFF PASS` with every own check passing and the figures
+of run 07, which it compared with that commit's `runs/signoff.csv`; the routed block and its
+views were byte for byte those of run 07 (runs/08_release.rst).
 
 ## Build and test
 
