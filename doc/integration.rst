@@ -127,8 +127,8 @@ The views are made as follows:
 - The memories are the kit's abstract macros and have no layout, so the merged GDS has none
   for them either. The chip's own merge must allow for that, as the block's does.
 - The rule reports are those of the ECO stage's database, before fill and decap cells are
-  added. In run 10 they read zero. On run 07's filled database (``RULES_STAGE=final``) the
-  three reports also read zero. We did not run them on run 10's filled database.
+  added. In run 10 they read zero, and on its filled database (``RULES_STAGE=final``, run on
+  a build of the same commit whose routed DEF is byte for byte run 10's) they read zero too.
 
 ``make views`` stops at the first check that fails. The checks of the views were seen to fail
 on copies of the views from ``make views`` on a clean checkout of commit 6d46036 (not a

@@ -140,7 +140,8 @@ sign-off, in 57 minutes 25 seconds. A CI run shared the machine for its first te
 DRC run with another seed (below) for the rest. Stage times: synthesis 15 s, floorplan 3 s,
 rules and power grid 5 s, scan swap 1 s, global placement 22 s, placement 20 s, clock trees
 78 s, routing 132 s, ECO 42 s, finish 31 s, views 107 s. The sign-off command took 47 minutes
-and wrote ``runs/signoff.csv``. The layout is byte for byte that of layout 9 (same routed DEF).
+and wrote ``runs/signoff.csv``. The layout is byte for byte that of layout 9 (same routed DEF), on whose filled database
+(``RULES_STAGE=final``) the three rule reports also read zero.
 
 ::
 
@@ -285,5 +286,25 @@ Not run
 -------
 
 - Timing and power through the memories rest on their typical-only views and are estimates.
-- The rule reports on the filled database (after finish) were not run for run 10.
 - The sign-off's mutant check still lists control mutants 102 and 108 (runs/06).
+
+Release run
+-----------
+
+Release 1.1 is commit 69b64c0: the design of run 10 (commit 14a5c06) with this record, the
+README, the integration notes and run 10's ``runs/signoff.csv``. On run 10's build, with the
+checkout moved to 69b64c0 (no stage input changed, so no stage ran again), the sign-off script
+ran with ``SIGNOFF_ARGS=--release`` in 49 minutes 34 seconds:
+
+::
+
+    PASS views (4 s)
+    PASS abstract_release (7 s)
+    PASS memory_gates (42 s)
+    PASS signoff (2825 s)
+    PASS  record       16 of 16 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS baskunchak_fec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed, and the release bars compared the figures with run 10's record
+(16 items, all within their bounds). Every figure and note read as in run 10.

@@ -170,3 +170,13 @@ figure was not measured. The record of each run is the file named in the first c
      - 0
      - 50,309
      - 8,119
+   * - :doc:`10_release_1_1`
+     - release 1.1 (69b64c0), release run
+     - whole sign-off at the release bars on run 10's build, SIGNOFF PASS
+     - +0.150
+     - 0
+     - +0.0080
+     - 0
+     - 0
+     - 50,309
+     - 8,119

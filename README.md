@@ -67,7 +67,11 @@ the macro's enable, so a memory sees clock edges only in the cycles that it is e
   running in the shift mode as before
 - the static drop falls to 0.68% (VDD) and 0.54% (VSS) of the supply
 
-The release commit and its release run are recorded in runs/10_release_1_1.rst.
+Release 1.1 is commit `69b64c0`. Its release run, `SIGNOFF_ARGS=--release bash scripts/signoff.sh`
+on run 10's clean-checkout build, gave `SIGNOFF PASS` (29 passed, figures compared with run
+10's record) with every own check passing (runs/10_release_1_1.rst). A clean checkout of it
+rebuilds the released block, its views and every check with `make signoff
+SIGNOFF_ARGS=--release`.
 
 ## Release 1.0
 
