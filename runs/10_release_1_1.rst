@@ -282,11 +282,234 @@ mean arrival. The tree without the memories' buffers and with the gated nets bal
 tree builder left fewer repair cells, hence the lower cell count and utilization, and the lower
 drop follows the power.
 
+DRC windows
+-----------
+
+The sign-off's DRC judges 103 of the die's 513 windows (27 columns by 19 rows) in a run, and
+another ``--seed`` draws another 103. Run 10's build was no longer on the machine, so
+``make gds`` on commit c51cb65 (whose stage inputs are those of 14a5c06) rebuilt the layout in
+5 minutes 40 seconds at 8 threads. Its DEF has the SHA-256
+``a16f40798160c6f7693c59ae7956788d28a9a4c2bf1ccc928092190ce541fc1a``, and
+``signoff run --only slack,electrical`` on it read setup +0.1502 ns and hold +0.0080 ns, as
+run 10 did. On that build, ``signoff run --only drc -j 4`` ran 23 times, four at a time, each
+with its own ``--out``: the default draw and seeds 1 to 22.
+``scripts/drc_windows.py`` places each run's windows on the die by their clipped layouts and
+counts the windows covered together (it stops with FAIL on a folder without a DRC report, as
+it did when given a missing folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - windows
+     - new
+     - covered together
+     - judged markers
+     - stock markers (not judged)
+     - time (s)
+   * - none (the default draw)
+     - 103
+     - 103
+     - 103
+     - 0
+     - 105150
+     - 2405
+   * - 1
+     - 103
+     - 52
+     - 155
+     - 0
+     - 103023
+     - 2310
+   * - 2
+     - 103
+     - 30
+     - 185
+     - 0
+     - 104535
+     - 2372
+   * - 3
+     - 103
+     - 25
+     - 210
+     - 0
+     - 103720
+     - 2414
+   * - 4
+     - 103
+     - 10
+     - 220
+     - 0
+     - 108291
+     - 2745
+   * - 5
+     - 103
+     - 11
+     - 231
+     - 0
+     - 105021
+     - 2695
+   * - 6
+     - 103
+     - 8
+     - 239
+     - 0
+     - 106863
+     - 2681
+   * - 7
+     - 103
+     - 7
+     - 246
+     - 0
+     - 102318
+     - 2662
+   * - 8
+     - 103
+     - 9
+     - 255
+     - 0
+     - 105246
+     - 2472
+   * - 9
+     - 103
+     - 7
+     - 262
+     - 0
+     - 103750
+     - 2491
+   * - 10
+     - 103
+     - 8
+     - 270
+     - 0
+     - 101034
+     - 2382
+   * - 11
+     - 103
+     - 8
+     - 278
+     - 0
+     - 104569
+     - 2341
+   * - 12
+     - 103
+     - 8
+     - 286
+     - 0
+     - 102368
+     - 2206
+   * - 13
+     - 103
+     - 5
+     - 291
+     - 0
+     - 106138
+     - 2195
+   * - 14
+     - 103
+     - 7
+     - 298
+     - 0
+     - 101852
+     - 2123
+   * - 15
+     - 103
+     - 3
+     - 301
+     - 0
+     - 105286
+     - 2054
+   * - 16
+     - 103
+     - 4
+     - 305
+     - 0
+     - 101596
+     - 2195
+   * - 17
+     - 103
+     - 5
+     - 310
+     - 0
+     - 99750
+     - 2202
+   * - 18
+     - 103
+     - 6
+     - 316
+     - 0
+     - 106041
+     - 2363
+   * - 19
+     - 103
+     - 2
+     - 318
+     - 0
+     - 104695
+     - 2647
+   * - 20
+     - 103
+     - 1
+     - 319
+     - 0
+     - 105043
+     - 2558
+   * - 21
+     - 103
+     - 2
+     - 321
+     - 0
+     - 106090
+     - 2497
+   * - 22
+     - 103
+     - 3
+     - 324
+     - 0
+     - 107309
+     - 2449
+
+Every run passed with 0 judged markers. Each run's note counts 99,750 to 108,291 markers in the
+12 or 13 rules that stock blocks break too, which the sign-off does not judge. Together the
+23 draws judged **324 of the 513 windows (63.2%)**; the whole die was not covered. The draws
+repeat windows: seed 1 added 52 windows, seed 3 25, and seeds 13 to 22 from 1 to 7 each.
+Windows judged ('#') and not ('.'), north at the top:
+
+::
+
+  ....#.......#.#.#......##..
+  ..#.#.#...#.####..#..#.##..
+  ...####.#.#######.#...####.
+  .#..###.#.#.###..#....###..
+  ...#####.########.###.####.
+  #.################.######.#
+  ###################.#.####.
+  ..################.#.##.##.
+  .#####################.#.#.
+  ..#####################..##
+  #######################..#.
+  ...####################..##
+  #...##################.#.#.
+  .#..#############.##..#.###
+  ..#.####....######....##.##
+  ..#.#.#......#.##.##.##.###
+  ..##.##..#...#.#.#...##.#.#
+  .#..#.#.##..##.#...#...##..
+  #.#..................#.....
+
+Against the floorplan (:doc:`../doc/plan_floorplan`), most windows never drawn lie over the
+frame-store macros along the north and south edges and the two memories on the east side,
+whose layouts are black boxes with only their LEF pins, and along the die's edges: 148 of the
+189 lie in the five rows at each of the north and south edges, where the frame stores stand,
+and 16 more in the four eastern columns between them. No run judged those windows.
+
 Not run
 -------
 
 - Timing and power through the memories rest on their typical-only views and are estimates.
 - The sign-off's mutant check still lists control mutants 102 and 108 (runs/06).
+- DRC judged 324 of the 513 windows over 23 draws (above); 189 windows, mostly over the
+  macros and along the die's edges, were judged by no run.
 
 Release run
 -----------

@@ -180,3 +180,13 @@ figure was not measured. The record of each run is the file named in the first c
      - 0
      - 50,309
      - 8,119
+   * - :doc:`10_release_1_1`
+     - release 1.1 layout rebuilt (c51cb65), DRC seeds
+     - 23 DRC draws (default, seeds 1 to 22): 324 of 513 windows judged, 0 judged markers
+     - +0.150
+     - \-
+     - +0.0080
+     - \-
+     - 0
+     - \-
+     - \-

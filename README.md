@@ -40,7 +40,7 @@ Timing and power through the memories rest on their typical-only views and are e
 | signal layers M1-M7, power M8-M9 | as stated | routing check passes | 10 |
 | reserved M6/M7 tracks, clock trunks on M5-M6, padding | 0, 0, 0 | 0, 0, 0 | 10, rule reports |
 | static IR drop per rail | 2% | VDD 0.68%, VSS 0.54% (40 um bump checkerboard) | 10 |
-| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass | 10 |
+| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass; 0 judged markers in 324 of the die's 513 windows over 23 draws | 10, DRC draws |
 | power at the workload | at most 48 mW (from release 1.1) | 39.3 mW, 29.3 mW of it in the memories (their Liberty and the specification's stated power) | 10 |
 | coverage | 90% lines and branches | 99.8% lines, 98.9% branches | 10 |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 90% | 10 |
@@ -51,7 +51,10 @@ from a clean checkout (runs/10_release_1_1.rst), which also gives the utilizatio
 stage and every figure of release 1.0 beside the new one. Two control mutants survive the
 sign-off's mutant check: 108 is caught by the drain read check that CI runs, and no output of
 its module can show 102 (runs/06). DRC is judged on the windows that the sign-off draws (103 of
-513 in a run); further draws are recorded in runs/10.
+513 in a run). "DRC draws" are 23 runs of the sign-off's DRC alone (the default draw and seeds
+1 to 22) on a rebuild of the same layout at commit `c51cb65`: together they judged 324 of the
+513 windows (63.2%) with no judged marker. The other 189, mostly over the macros and along the
+die's edges, were judged by none (runs/10_release_1_1.rst, DRC windows).
 
 ## Release 1.1
 
