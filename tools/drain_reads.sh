@@ -6,12 +6,12 @@ usage() {
   cat <<'TEXT'
 usage: tools/drain_reads.sh [--plant]
 
-Runs every bench run of design.json in poppy with tb/frame_store_probe.sv bound to the frame
+Runs every bench run of the design description in DESIGN (default design.json) in poppy with tb/frame_store_probe.sv bound to the frame
 store macros and +drain_reads, and fails unless each run passes and checks the store reads of
 at least one drain. The sign-off's bench may not reach inside the design, so the probes are
 compiled in here only.
 
-  --plant  run the workload alone on a copy of the RTL in which the BCH decoder's test for
+  --plant  run the description's first run (the workload) alone on a copy of the RTL in which the BCH decoder's test for
            pass 2 (state == PASS2 in chien_pass) is stuck at true, with the RTL's own
            assertions dropped. It must fail with "drain from ... other accesses".
 TEXT
@@ -26,7 +26,23 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-out=build/drain_reads
+# The design description names the level: its RTL, defines and bench, and its build folder
+# (design_NAME.json builds in build/NAME).
+design=${DESIGN:-design.json}
+[ -f "$design" ] || { echo "drain_reads: FAIL, no design description $design"; exit 1; }
+grade=$(basename "$design" .json)
+grade=${grade#design}
+grade=${grade#_}
+build=${BUILD:-build${grade:+/$grade}}
+describe() {
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(eval(sys.argv[2]))' "$design" "$1"
+}
+defines=()
+for define in $(describe '" ".join("%s=%s" % item for item in (d.get("defines") or {}).items())'); do
+  defines+=("-D" "$define")
+done
+
+out=$build/drain_reads
 mkdir -p "$out"
 list="$out/files.f"
 
@@ -50,11 +66,11 @@ if [ $plant -eq 1 ]; then
 fi
 
 # RTL in the order of design.json, memory models, the cell of the clock gates, then the bench
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' |
-  sed "s#^rtl/#$rtl/#" > "$list" || { echo "drain_reads: FAIL, design.json unreadable"; exit 1; }
+describe '"\n".join(d["files"])' |
+  sed "s#^rtl/#$rtl/#" > "$list" || { echo "drain_reads: FAIL, $design unreadable"; exit 1; }
 ls tb/models/*.sv >> "$list"
 echo "-v $cell_models" >> "$list"
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))' |
+describe '"\n".join(d["bench"]["files"])' |
   sed 's#^tb/baskunchak_fec_tb.sv$#tb/frame_store_probe.sv\n&#' >> "$list"
 grep -qx tb/frame_store_probe.sv "$list" || { echo "drain_reads: FAIL, the bench's file list has no tb/baskunchak_fec_tb.sv"; exit 1; }
 while read -r file; do
@@ -63,20 +79,20 @@ while read -r file; do
 done < "$list"
 
 # RUNS
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=$(describe 'd["clocks"][0]["period_ns"]')
 if [ $plant -eq 1 ]; then
-  runs=("+test=workload")
+  mapfile -t runs < <(describe 'd["bench"]["plusargs"][0]')
 else
-  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+  mapfile -t runs < <(describe '"\n".join(d["bench"]["plusargs"])')
 fi
 
 prefix=""
 [ $plant -eq 1 ] && prefix=planted_
 failed=0
 for run in "${runs[@]}"; do
-  log="$out/$prefix$(echo "$run" | tr -d '+' | tr ' :=' '_._').log"
+  log="$out/$prefix$(echo "$run" | tr -d '+' | tr ' :=/' '_.__').log"
   read -r -a plusargs <<< "$run"
-  timeout 600 poppy sim -f "$list" --top baskunchak_fec_tb --seed 1 --timescale 1ns/1ps "${options[@]}" \
+  timeout 600 poppy sim -f "$list" "${defines[@]}" --top baskunchak_fec_tb --seed 1 --timescale 1ns/1ps "${options[@]}" \
     "${plusargs[@]}" +period_ns="$period" +drain_reads > "$log" 2>&1
   status=$?
   checked=$(sed -n 's/^NOTE store reads checked on \([0-9]*\) drains.*/\1/p' "$log")

@@ -21,7 +21,7 @@ SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p
 define equivalence
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
-	  -G COLS_PER_CYCLE=$(COLS_PER_CYCLE) -G CHIEN_WIDTH=$(CHIEN_WIDTH) \
+	  $(addprefix -D ,$(RTL_DEFINES)) \
 	  --remove-port scan_out --findings $(EQUIVALENCE_DIR)/in/findings.txt \
 	  -o $(EQUIVALENCE_DIR)/in/reference.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/reference.log 2>&1
 	$(LAYOUT) tools/netlist_without_scan_out.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1

@@ -12,7 +12,8 @@ random pattern goes in at each scan_in and must come out at its scan_out after t
 inverted where the chain inverts. Fails on any wrong or unknown bit, a missing netlist, or a chain
 that cannot be traced.
 
-  --netlist FILE   netlist to check (default build/final/baskunchak_fec.v from "make finish")
+  --netlist FILE   netlist to check (default: the routed netlist of the level of the design
+                   description in DESIGN, build/final/baskunchak_fec.v for design.json)
   --seed N         pattern seed (default 1)
   --flip-chain N   expect chain N's pattern inverted; "tools/scan_shift.sh --flip-chain 3" must fail
                    with "SCAN ERROR chain 3"
@@ -21,7 +22,12 @@ that cannot be traced.
 TEXT
 }
 
-netlist=build/final/baskunchak_fec.v
+design=${DESIGN:-design.json}
+grade=$(basename "$design" .json)
+grade=${grade#design}
+grade=${grade#_}
+build=${BUILD:-build${grade:+/$grade}}
+netlist=$build/final/baskunchak_fec.v
 seed=1
 flip=""
 cut=""
@@ -36,7 +42,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-out=build/scan_shift
+out=$build/scan_shift
 mkdir -p "$out"
 command -v poppy > /dev/null || { echo "scan shift: FAIL, poppy not found"; exit 1; }
 [ -s "$netlist" ] || { echo "scan shift: FAIL, no netlist at $netlist (run make finish)"; exit 1; }

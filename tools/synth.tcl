@@ -24,10 +24,12 @@ set_reset_inputs {rst_core_n rst_lane_n rst_ring_n}
 # The units stay apart, so that every cell keeps its unit's name for the counts and the floorplan.
 # Their outputs come from flops, so little is lost at the borders.
 set_keep_hierarchy $kept_units
-read_rtl -top $top \
-  -parameter COLS_PER_CYCLE=$::env(COLS_PER_CYCLE) \
-  -parameter CHIEN_WIDTH=$::env(CHIEN_WIDTH) \
-  {*}$::env(RTL_FILES)
+# The design description's defines size the level; no parameter is overridden.
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 link_design $top
 read_sdc -read_dir /opt/signoff $flow_sdc
 
