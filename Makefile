@@ -1,22 +1,28 @@
-TOP = baskunchak_fec
-BUILD ?= build
-COLS_PER_CYCLE ?= 1
-CHIEN_WIDTH ?= 64
+# The design description is the one switch between the levels. The top, the RTL files and the
+# defines come from it, and design_NAME.json builds the level baskunchak_fec_NAME in build/NAME.
+DESIGN ?= design.json
+description = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print($(1))')
+TOP := $(call description,d["top"])
+ifeq ($(strip $(TOP)),)
+$(error the design description $(DESIGN) cannot be read)
+endif
+RTL_FILES := $(call description," ".join(d["files"]))
+RTL_DEFINES := $(call description," ".join("%s=%s" % item for item in (d.get("defines") or {}).items()))
+GRADE := $(patsubst design_%.json,%,$(filter design_%.json,$(notdir $(DESIGN))))
+LEVEL := $(TOP)$(if $(GRADE),_$(GRADE))
+BUILD ?= $(if $(GRADE),build/$(GRADE),build)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-# RTL in the order of the design description, else packages first
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-ifeq ($(strip $(RTL_FILES)),)
-RTL_FILES := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-endif
-
-export BUILD RTL_FILES COLS_PER_CYCLE CHIEN_WIDTH FLOW_HOME
+export DESIGN BUILD RTL_FILES RTL_DEFINES LEVEL FLOW_HOME
 
 include tools/flow.mk
 
 S = flow/settings
 SDC = $(wildcard constraints/*.sdc)
+# Settings of every stage: the common ones, then the level's own (outline and pins)
+COMMON = $(S)/common.tcl $(S)/$(LEVEL).tcl
+PINS = $(S)/pins.tcl $(if $(GRADE),flow/spread_pins.tcl)
 
 .PHONY: all synth floorplan rules pdn scan global_place place cts route eco finish gds rule-reports picture ci-flow check-floorplan check-utilization equivalence early FORCE
 all: gds
@@ -29,7 +35,7 @@ all: gds
 define stage
 $(BUILD)/$(1)/inputs.sha256: FORCE | $(if $(3),$(BUILD)/$(3)/done)
 	@mkdir -p $$(@D)
-	@{ echo "COLS_PER_CYCLE=$(COLS_PER_CYCLE) CHIEN_WIDTH=$(CHIEN_WIDTH)"; sha256sum $(2); } > $$@.new
+	@{ echo "DEFINES=$(RTL_DEFINES)"; sha256sum $(2); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha256
@@ -42,17 +48,17 @@ $(BUILD)/$(1)/done: $(BUILD)/$(1)/inputs.sha256
 $(1): $(BUILD)/$(1)/done
 endef
 
-$(eval $(call stage,synth,$(RTL_FILES) tools/synth.tcl $(S)/common.tcl $(SDC),,$(SYNTHESIS)))
-$(eval $(call stage,floorplan,flow/floorplan.tcl $(S)/common.tcl $(S)/floorplan.tcl $(S)/pins.tcl $(S)/scan.tcl $(BUILD)/synth/$(TOP).v,synth,$(LAYOUT) flow/floorplan.tcl))
-$(eval $(call stage,rules,flow/rules.tcl $(S)/common.tcl $(S)/rules.tcl $(BUILD)/floorplan/floorplan.odb,floorplan,$(LAYOUT) flow/rules.tcl))
-$(eval $(call stage,pdn,flow/pdn.tcl $(S)/common.tcl $(S)/rules.tcl $(S)/pdn.tcl $(BUILD)/rules/rules.odb,rules,$(LAYOUT) flow/pdn.tcl))
-$(eval $(call stage,scan,flow/scan_swap.tcl $(S)/common.tcl $(S)/scan.tcl $(BUILD)/pdn/pdn.odb,pdn,$(LAYOUT) flow/scan_swap.tcl))
-$(eval $(call stage,global_place,flow/global_place.tcl $(S)/common.tcl $(S)/scan.tcl $(S)/place.tcl $(SDC) $(BUILD)/scan/scan.odb $(BUILD)/rules/padding.tcl,scan,$(LAYOUT) flow/global_place.tcl))
-$(eval $(call stage,cts,flow/cts.tcl flow/clock_trunks.tcl $(S)/common.tcl $(S)/place.tcl $(S)/cts.tcl $(S)/rules.tcl tools/hooks.tcl $(SDC) $(BUILD)/place/place.odb $(BUILD)/rules/padding.tcl $(BUILD)/rules/clock_layers.tcl,place,$(LAYOUT) flow/cts.tcl))
-$(eval $(call stage,route,flow/route.tcl flow/clock_trunks.tcl $(S)/common.tcl $(S)/place.tcl $(S)/cts.tcl $(SDC) $(BUILD)/cts/cts.odb $(BUILD)/rules/padding.tcl $(BUILD)/rules/clock_layers.tcl,cts,$(LAYOUT) flow/route.tcl))
-$(eval $(call stage,eco,flow/eco.tcl flow/clock_trunks.tcl $(S)/common.tcl $(S)/place.tcl $(S)/cts.tcl $(SDC) $(BUILD)/route/route.odb $(BUILD)/rules/padding.tcl $(BUILD)/rules/clock_layers.tcl,route,$(LAYOUT) flow/eco.tcl))
-$(eval $(call stage,finish,flow/finish.tcl $(S)/common.tcl $(S)/finish.tcl $(S)/place.tcl $(SDC) $(BUILD)/eco/eco.odb,eco,$(LAYOUT) flow/finish.tcl))
-$(eval $(call stage,place,flow/place.tcl flow/channel_report.tcl $(S)/common.tcl $(S)/floorplan.tcl $(S)/place.tcl $(SDC) $(BUILD)/global_place/global_place.odb $(BUILD)/rules/padding.tcl,global_place,$(LAYOUT) flow/place.tcl))
+$(eval $(call stage,synth,$(RTL_FILES) tools/synth.tcl $(COMMON) $(SDC),,$(SYNTHESIS)))
+$(eval $(call stage,floorplan,flow/floorplan.tcl $(COMMON) $(S)/floorplan.tcl $(PINS) $(S)/scan.tcl $(BUILD)/synth/$(TOP).v,synth,$(LAYOUT) flow/floorplan.tcl))
+$(eval $(call stage,rules,flow/rules.tcl $(COMMON) $(S)/rules.tcl $(BUILD)/floorplan/floorplan.odb,floorplan,$(LAYOUT) flow/rules.tcl))
+$(eval $(call stage,pdn,flow/pdn.tcl $(COMMON) $(S)/rules.tcl $(S)/pdn.tcl $(BUILD)/rules/rules.odb,rules,$(LAYOUT) flow/pdn.tcl))
+$(eval $(call stage,scan,flow/scan_swap.tcl $(COMMON) $(S)/scan.tcl $(BUILD)/pdn/pdn.odb,pdn,$(LAYOUT) flow/scan_swap.tcl))
+$(eval $(call stage,global_place,flow/global_place.tcl $(COMMON) $(S)/scan.tcl $(S)/place.tcl $(SDC) $(BUILD)/scan/scan.odb $(BUILD)/rules/padding.tcl,scan,$(LAYOUT) flow/global_place.tcl))
+$(eval $(call stage,cts,flow/cts.tcl flow/clock_trunks.tcl $(COMMON) $(S)/place.tcl $(S)/cts.tcl $(S)/rules.tcl tools/hooks.tcl $(SDC) $(BUILD)/place/place.odb $(BUILD)/rules/padding.tcl $(BUILD)/rules/clock_layers.tcl,place,$(LAYOUT) flow/cts.tcl))
+$(eval $(call stage,route,flow/route.tcl flow/clock_trunks.tcl $(COMMON) $(S)/place.tcl $(S)/cts.tcl $(SDC) $(BUILD)/cts/cts.odb $(BUILD)/rules/padding.tcl $(BUILD)/rules/clock_layers.tcl,cts,$(LAYOUT) flow/route.tcl))
+$(eval $(call stage,eco,flow/eco.tcl flow/clock_trunks.tcl $(COMMON) $(S)/place.tcl $(S)/cts.tcl $(SDC) $(BUILD)/route/route.odb $(BUILD)/rules/padding.tcl $(BUILD)/rules/clock_layers.tcl,route,$(LAYOUT) flow/eco.tcl))
+$(eval $(call stage,finish,flow/finish.tcl $(COMMON) $(S)/finish.tcl $(S)/place.tcl $(SDC) $(BUILD)/eco/eco.odb,eco,$(LAYOUT) flow/finish.tcl))
+$(eval $(call stage,place,flow/place.tcl flow/channel_report.tcl $(COMMON) $(S)/floorplan.tcl $(S)/place.tcl $(SDC) $(BUILD)/global_place/global_place.odb $(BUILD)/rules/padding.tcl,global_place,$(LAYOUT) flow/place.tcl))
 
 FORCE:
 
@@ -75,7 +81,7 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/finish/done
 # The routed block for the README, from the final DEF
 picture: $(BUILD)/finish/done
 	$(PICTURE) scripts/layout_picture.tcl > $(BUILD)/final/picture.log 2>&1
-	convert $(BUILD)/final/layout.png -resize 800x -colors 64 doc/layout.png
+	convert $(BUILD)/final/layout.png -resize 800x -colors 64 doc/layout$(if $(GRADE),_$(GRADE)).png
 
 # CHECKS
 # The three manufacturability rules on the routed block, each to read zero
@@ -94,7 +100,7 @@ equivalence: $(BUILD)/global_place/done
 	$(equivalence)
 
 early: $(BUILD)/global_place/done
-	signoff run signoff/$(TOP).toml --early $(BUILD)/global_place/global_place.def --out $(BUILD)/signoff_early
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/global_place/global_place.def --out $(BUILD)/signoff_early
 
 # The flow through global placement, then the checks on its result
 ci-flow: $(BUILD)/global_place/done
@@ -164,22 +170,31 @@ $(HANDOFF_RUN)/done: $(BUILD)/final/$(TOP).gds $(BUILD)/eco/done $(VIEW_SCRIPTS)
 	@echo "views took $$(( $$(date +%s) - $$(cat $(HANDOFF_RUN)/started) )) s" | tee $(HANDOFF_RUN)/time.txt
 	@touch $@
 
-# The abstract against the summary of release 1.0's: the die, every pin with its direction, use,
-# layers and rectangles, and the openings of M6 and M7 at the reserved tracks
+# The abstract against the committed summary of the level's: the die, every pin with its
+# direction, use, layers and rectangles, and the openings of M6 and M7 at the reserved tracks.
+# baskunchak_fec keeps release 1.0's abstract; the 18-iteration grade keeps its own.
 ABSTRACT_REPORT = $(HANDOFF_RUN)/check_abstract.rpt
+ABSTRACT_SUMMARY = scripts/abstract_$(if $(GRADE),$(GRADE),release_1.0).txt
 .PHONY: check-abstract
 check-abstract: $(HANDOFF_RUN)/done
-	python3 scripts/check_abstract.py $(HANDOFF)/$(TOP).lef scripts/abstract_release_1.0.txt > $(ABSTRACT_REPORT) 2>&1 \
+	python3 scripts/check_abstract.py $(HANDOFF)/$(TOP).lef $(ABSTRACT_SUMMARY) > $(ABSTRACT_REPORT) 2>&1 \
 	  || { head -12 $(ABSTRACT_REPORT); tail -n +13 $(ABSTRACT_REPORT) | tail -1; exit 1; }
 	@tail -1 $(ABSTRACT_REPORT)
 
 # SIGN-OFF
-# Every stage of the flow (each defined by the stage template above) is run again to the GDS; the
-# script then builds the views and runs the sign-off command and the project's own checks.
+# Both levels, one after the other: every stage of the flow (each defined by the stage template
+# above) is run again to the GDS, then the script builds the views and runs the sign-off command
+# and the project's own checks. A failing level does not stop the other, but fails the target.
 SIGNOFF_STAGES := $(shell grep -o 'call stage,[a-z_0-9]*' Makefile | cut -d , -f 2)
+LEVEL_DESIGNS = design.json design_l18.json
 
-.PHONY: signoff check-skew
+.PHONY: signoff signoff-level check-skew
 signoff:
+	@status=0; for design in $(LEVEL_DESIGNS); do \
+	  env -u BUILD -u LEVEL -u RTL_FILES -u RTL_DEFINES $(MAKE) --no-print-directory signoff-level DESIGN=$$design || status=1; \
+	done; exit $$status
+
+signoff-level:
 	rm -f $(foreach stage,$(SIGNOFF_STAGES),$(BUILD)/$(stage)/done)
 	$(MAKE) --no-print-directory gds
 	bash scripts/signoff.sh

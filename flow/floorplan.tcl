@@ -212,8 +212,8 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # The pins are frozen at release 1.0, where the regions above placed them. The order that
 # place_pins picks within a region follows the netlist, so every pin is then put back where
-# release 1.0 has it.
-source flow/settings/pins.tcl
+# release 1.0 has it (the 18-iteration grade: in that order along each edge).
+source $pin_file
 
 close $report
 write_db $out_dir/floorplan.odb

@@ -1,6 +1,12 @@
 // OTU2e super-FEC analyzer: LDPC bit-flipping decoder, outer BCH and per-codeword records.
+
+// Circulant columns per cycle: 1 for baskunchak_fec, 2 for the 18-iteration grade
+`ifndef FEC_COLS_PER_CYCLE
+`define FEC_COLS_PER_CYCLE 1
+`endif
+
 module baskunchak_fec #(
-  parameter int COLS_PER_CYCLE = 1,
+  parameter int COLS_PER_CYCLE = `FEC_COLS_PER_CYCLE,
   parameter int CHIEN_WIDTH = 64
 ) (
   // CORE CLOCK AND TEST

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Landing checks: code table, model, committed cases, sign-off function group, four-state run,
-# drain reads, the flow through global placement with its checks, equivalence and the early
-# sign-off.
+# Landing checks of both levels, baskunchak_fec (design.json) and its 18-iteration grade
+# baskunchak_fec_l18 (design_l18.json): code table, model, committed cases, sign-off function
+# group, four-state run, drain reads, the flow through global placement with its checks,
+# equivalence and the early sign-off.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -33,9 +34,17 @@ expect_fail() {
 }
 
 regenerate_cases() {
-  rm -rf "$out/cases"
+  rm -rf "$out/cases" "$out/cases_l18"
   python3 model/make_cases.py --out "$out/cases" &&
-  diff -r -x README.rst -x '*table.json' "$out/cases" tests/cases
+  diff -r -x README.rst -x '*table.json' -x l18 "$out/cases" tests/cases &&
+  python3 model/make_cases.py --cols 2 --out "$out/cases_l18" &&
+  diff -r -x README.rst "$out/cases_l18" tests/cases/l18
+}
+
+# Without its heavy converging codeword the set cannot make the drop runs fall behind the lane.
+cases_planted() {
+  ! python3 model/make_cases.py --cols 2 --without-heavy --out "$out/cases_planted" > "$out/cases_planted.txt" 2>&1 &&
+  grep -q "the drops run does not fall behind the lane" "$out/cases_planted.txt"
 }
 
 xcheck_planted() {
@@ -49,8 +58,8 @@ drain_reads_planted() {
 }
 
 signoff_function() {
-  local checks=lock,design,bench,coverage,mutants
-  signoff run signoff/baskunchak_fec.toml --only "$checks" --out "$out/signoff_function"
+  local level=$1 checks=$2
+  signoff run signoff/$level.toml --only "$checks" --out "$out/signoff_function_$level"
 }
 
 # CODE AND MODEL
@@ -60,16 +69,21 @@ step model_self_check python3 model/fec_model.py --self-check
 step model_planted python3 model/fec_model.py --self-check --plant-fault one-cycle
 step model_planted_bch python3 model/fec_model.py --self-check --plant-fault correct-failed
 step cases_regenerated regenerate_cases
+step cases_planted cases_planted
 
 # FUNCTION
-step signoff_function signoff_function
+step signoff_function signoff_function baskunchak_fec lock,design,bench,coverage,mutants
+step signoff_function_l18 signoff_function baskunchak_fec_l18 lock,design,bench,coverage,mutants
 step four_state bash tools/xcheck.sh
+step four_state_l18 env DESIGN=design_l18.json bash tools/xcheck.sh
 step four_state_planted xcheck_planted
 step drain_reads bash tools/drain_reads.sh
+step drain_reads_l18 env DESIGN=design_l18.json bash tools/drain_reads.sh
 step drain_reads_planted drain_reads_planted
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make --no-print-directory ci-flow
+step flow_l18 make --no-print-directory ci-flow DESIGN=design_l18.json
 
 echo "failed checks: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

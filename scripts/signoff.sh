@@ -5,8 +5,15 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=${BUILD:-build}
+# The level is that of the design description in DESIGN (default design.json).
+design=${DESIGN:-design.json}
+grade=$(basename "$design" .json)
+grade=${grade#design}
+grade=${grade#_}
+level=baskunchak_fec${grade:+_$grade}
+build=${BUILD:-build${grade:+/$grade}}
 top=baskunchak_fec
+export DESIGN=$design BUILD=$build
 out=$build/signoff_checks
 mkdir -p "$out"
 passed=()
@@ -27,14 +34,16 @@ step() {
   fi
 }
 
-# The configuration reads the layout from build/, so only that build can be signed off.
+# The configuration reads the layout from the level's folder under build/, so only that build
+# can be signed off.
 # SIGNOFF_ARGS passes more options, such as --record for a run that renews runs/signoff.csv.
 whole_signoff() {
-  if [ "$(realpath -m "$build")" != "$(realpath -m build)" ]; then
-    echo "the sign-off configuration reads build/, not $build"
+  local expected=build${grade:+/$grade}
+  if [ "$(realpath -m "$build")" != "$(realpath -m "$expected")" ]; then
+    echo "the sign-off configuration of $level reads $expected/, not $build"
     return 1
   fi
-  signoff run signoff/$top.toml ${SIGNOFF_ARGS:-} > "$out/signoff_run.txt" 2>&1
+  signoff run signoff/$level.toml ${SIGNOFF_ARGS:-} > "$out/signoff_run.txt" 2>&1
   local status=$?
   cat "$out/signoff_run.txt"
   # Only SIGNOFF PASS signs off; OPEN also exits 0.
@@ -62,7 +71,7 @@ utilization_by_stage() {
 
 # VIEWS AND OWN CHECKS
 step views make --no-print-directory views
-step abstract_release make --no-print-directory check-abstract
+step abstract make --no-print-directory check-abstract
 step scan_shift bash tools/scan_shift.sh --netlist "$build/final/$top.v"
 step four_state bash tools/xcheck.sh
 step rule_reports make --no-print-directory rule-reports
@@ -77,6 +86,6 @@ step memory_gates make --no-print-directory memory-gates
 # SIGN-OFF
 step signoff whole_signoff
 
-echo "passed: ${passed[*]:-none}"
-echo "failed: ${failed[*]:-none}"
+echo "$level passed: ${passed[*]:-none}"
+echo "$level failed: ${failed[*]:-none}"
 [ ${#failed[@]} -eq 0 ]

@@ -1,5 +1,7 @@
 # DESIGN
 set top baskunchak_fec
+# Level from the design description: baskunchak_fec, or its 18-iteration grade baskunchak_fec_l18
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $top}]
 # Stage folders live under $build; BUILD moves them for trial runs.
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set netlist $build/synth/$top.v
@@ -36,3 +38,6 @@ set rc_rules $platform/rcx_patterns.rules
 
 # Sub-unit drive strengths crowd the pins, scan flops come in by the swap, and DFFHQx4 has no scan twin
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*}
+
+# Outline and pins of the level
+source flow/settings/$level.tcl

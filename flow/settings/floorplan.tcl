@@ -4,8 +4,6 @@ set utilization 0.48
 set utilization_window 1.0
 set slvt_limit 32
 set aspect 1.4
-# Core frozen at RTL freeze, sized from the synthesized netlist of that RTL (doc/plan_floorplan.rst)
-set frozen_core {257.526 184.140}
 # Clock tree, repair and hold buffers on top of the scan netlist, as a share of its cell area
 set layout_growth 0.10
 set core_margin 2.0
