@@ -7,24 +7,22 @@ set -u
 cd "$(dirname "$0")/.."
 
 out=build/ci
-mkdir -p "$out"
-passed=0
-failed=0
-failures=()
+rm -rf "$out"
+mkdir -p "$out/results"
 
+# Each step leaves its verdict in results/NAME, so that steps can also run in the background.
 step() {
   local name=$1
   shift
   local log="$out/$name.log"
   local start=$(date +%s)
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($(( $(date +%s) - start )) s)"
+    echo "PASS $name ($(( $(date +%s) - start )) s)" | tee "$out/results/$name"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $log:"
-    tail -25 "$log" | sed 's/^/    /'
+    {
+      echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of $log:"
+      tail -25 "$log" | sed 's/^/    /'
+    } | tee "$out/results/$name"
   fi
 }
 
@@ -72,8 +70,9 @@ step cases_regenerated regenerate_cases
 step cases_planted cases_planted
 
 # FUNCTION
-step signoff_function signoff_function baskunchak_fec lock,design,bench,coverage,mutants
-step signoff_function_l18 signoff_function baskunchak_fec_l18 lock,design,bench,coverage,mutants
+# The two levels' sign-off function groups, mutants the longest part, run beside the rest.
+step signoff_function signoff_function baskunchak_fec lock,design,bench,coverage,mutants &
+step signoff_function_l18 signoff_function baskunchak_fec_l18 lock,design,bench,coverage,mutants &
 step four_state bash tools/xcheck.sh
 step four_state_l18 env DESIGN=design_l18.json bash tools/xcheck.sh
 step four_state_planted xcheck_planted
@@ -85,6 +84,21 @@ step drain_reads_planted drain_reads_planted
 step flow make --no-print-directory ci-flow
 step flow_l18 make --no-print-directory ci-flow DESIGN=design_l18.json
 
+wait
+
+# A step that left no verdict failed.
+expected=(code_table code_table_planted model_self_check model_planted model_planted_bch cases_regenerated
+  cases_planted signoff_function signoff_function_l18 four_state four_state_l18 four_state_planted
+  drain_reads drain_reads_l18 drain_reads_planted flow flow_l18)
+passed=0
+failures=()
+for name in "${expected[@]}"; do
+  if grep -q "^PASS" "$out/results/$name" 2> /dev/null; then
+    passed=$((passed + 1))
+  else
+    failures+=("$name")
+  fi
+done
 echo "failed checks: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "$passed passed, ${#failures[@]} failed"
+[ ${#failures[@]} -eq 0 ]
