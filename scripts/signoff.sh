@@ -72,6 +72,9 @@ utilization_by_stage() {
 # VIEWS AND OWN CHECKS
 step views make --no-print-directory views
 step abstract make --no-print-directory check-abstract
+if [ -n "$grade" ]; then
+  step pin_order python3 scripts/check_pin_order.py scripts/abstract_release_1.0.txt "$build/handoff/$top.lef"
+fi
 step scan_shift bash tools/scan_shift.sh --netlist "$build/final/$top.v"
 step four_state bash tools/xcheck.sh
 step rule_reports make --no-print-directory rule-reports
