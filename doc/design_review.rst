@@ -6,7 +6,9 @@ from the requirements and the plan alone. Each row is a fault shown with a faili
 the fix now in the specification, and the test or run that covers it. The last column says
 what that test or run showed in the current tree. Rows R11 to R14 come from a second reading
 of the plan after the first sign-off. Each was first run as a directed test on the design as
-it stood, and only R13 failed there.
+it stood, and only R13 failed there. Rows D1 to D5 come from a reading of the plan of the
+18-iteration grade (``baskunchak_fec_l18``) against the requirements and the released
+specification, flow and testbench.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +149,69 @@ it stood, and only R13 failed there.
        takes a sequence number, a cut one does not, and each sets its flag in the next record.
      - bench tests ``cut_records`` and ``drop_records`` (chained after ``framing`` and ``drops``)
      - passes
+   * - D1
+     - The grade is built by make in a folder of its own. With the column count taken from a make
+       default of 1, synthesis and the equivalence reference would put a one-column netlist in
+       that folder, while sign-off reads the RTL at the description's define of 2. The
+       equivalence check would fail, and every gate-level bench run would stop at the bench's
+       configuration check, with ``CONTROL`` resetting to 8 against two-column cases. The drain
+       read and four-state checks read ``design.json`` by name with no define, so they would
+       check ``baskunchak_fec`` only, and a ``+cases=`` folder with a slash would break their log names.
+     - high
+     - The design description is the one switch. Synthesis, the equivalence check, the flow and
+       the project's checks take the top, the files and the defines from the description that
+       they are given, and name their logs without the slashes of the case folder.
+     - the grade's synthesized netlist (ten slots) proved equal to the RTL at the description's
+       define, the sign-off's gate-level bench run at two columns, and the four-state run, drain
+       read check and scan shift on both levels
+     - passes (run 11): the grade's netlist has the ten slots' shift registers (70 bits), the
+       sign-off's gate-level runs pass on it with ``CONTROL`` resetting to 18, its equivalence
+       checks pass, and the four-state run, drain read check and scan shift pass on both levels
+   * - D2
+     - The floorplan text of the grade put both rotators of a slot beside the ring position that
+       the slot reads. At two columns a slot that reads position ``r`` XORs its flips into
+       ``r - 2``, so its write rotator would sit two positions from the position that it writes.
+     - low
+     - The read rotator belongs beside ``r`` and the write rotator beside ``r - 2`` (mod 16).
+     - the floorplan notes of the grade, and the placed picture of the ring and its ten slots
+     - text corrected; in the grade's placement the write shift registers lie beside ``r - 2``
+       for seven of ten slots, and the read rotators between the ring and the vote units
+       (:doc:`plan_floorplan`, 18-iteration grade)
+   * - D3
+     - The plan of the grade took a drain as about 1,000 cycles. The drain holds its store for
+       1,475 cycles at a Chien width of 64, so a store lives about 8,930 cycles, which still
+       fits in the 10,004 cycles before its next load.
+     - low
+     - The figures of the specification use 1,475 cycles (:doc:`plan`, 18-iteration grade).
+     - the drain read check at two columns, which holds the reads of every drain to their cycles
+       up to ``drain_done`` in cycle 1,474, and the drain timing of the bench at two columns
+     - passes: the drain read check on all twelve runs of the grade (543 drains), and the
+       bench's drain timing in its twelve runs
+   * - D4
+     - The budget of the loop at two columns rested on synthesis alone, which left about 1 ps of
+       setup slack (7 ps at one column, which placed at +113 ps). The outline formula's 10% growth
+       assumes timing met with margin, and an outline frozen on 10% misses 48% within one point
+       once the growth reaches about 16%.
+     - medium
+     - The loop is judged by the placed and routed timing of the grade, and the outline is
+       frozen only after the first full pass, from the growth measured there.
+     - placed and routed timing of the loop at SS, and utilization after each stage, with the
+       outline frozen after the first full pass
+     - passes (run 11): loop +0.243 and +0.268 ns placed, +0.192 and +0.228 ns routed (flow's
+       timing at SS), and +0.166 ns at sign-off on its first cycle; 46.76% placed to 47.18%
+       routed, a growth of 7.0%, so the outline was frozen as sized
+   * - D5
+     - The ``drops`` and ``drop_records`` runs send the limit codeword (2,454 cycles) and the
+       slowest converging codeword of the workload in turn, and need the engine to fall behind
+       a 4.8 ns lane. At two columns that codeword must run at least 13 iterations, or no
+       codeword is dropped and both runs fail. Nothing checked that a case set holds one.
+     - low
+     - ``model/make_cases.py`` checks at generation that both runs make the engine fall behind
+       the 4.8 ns lane, and writes no case set that fails the check.
+     - the check of the case generator, which must fail on the set built with
+       ``--without-heavy``: "the drops run does not fall behind the lane: the limit codeword and
+       the slowest converging one (11 iterations) decode in 4012 cycles, within two 4.8 ns lane
+       slots (4163 cycles)". With the heavy codeword (14 iterations) the pair takes 4,396 cycles.
+     - fails as expected on the set built with ``--without-heavy`` (both runs, 11 iterations,
+       4,012 cycles), and passes on the grade's set, which it builds identical to
+       ``tests/cases/l18`` (run outside CI)

@@ -622,3 +622,100 @@ typical views, derated by 10% at SS and FF, and are estimates there:
 
 The models' port arcs start and end at flops and pass through no memory. The merged GDS has no
 layout for the memories (see `Hand-off views`_).
+
+18-iteration grade
+------------------
+
+The 18-iteration grade, ``baskunchak_fec_l18``, is handed over in the same way, built with
+``make views DESIGN=design_l18.json`` into ``build/l18/handoff``. Its ports, registers, port
+budgets, clocks, modes, memories, power feed pattern and reserved-track rules are those of
+``baskunchak_fec`` above, and the two blocks never share a die. The figures below are from its
+whole sign-off in run 11 (run record "18-iteration grade: first full pass"), which gave
+``SIGNOFF PASS``.
+
+Size and pins
+~~~~~~~~~~~~~
+
+The outline is 268.704 by 193.050 um (51,873 um2), with a core of 264.708 by 189.270 um, frozen
+after the grade's first full pass. Sixteen copies take 0.830 mm2 before the space between them.
+Each pin keeps its edge, layer and place in the order along its edge from release 1.1, spread
+over the longer edges, and ``scripts/check_pin_order.py`` holds the abstract to that order.
+``make check-abstract DESIGN=design_l18.json`` holds the abstract to the grade's own summary,
+``scripts/abstract_l18.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - layer
+     - bits
+     - stretch of the edge
+   * - lane input, ``clk_lane``, ``rst_lane_n``
+     - west
+     - M4
+     - 68
+     - y = 56.124 to 88.188 um
+   * - payload and records
+     - east
+     - M4
+     - 198
+     - y = 38.076 to 57.516 um
+   * - register ring, ``clk_ring``, ``rst_ring_n``
+     - north
+     - M5
+     - 100
+     - x = 227.964 to 238.332 um
+   * - ``rst_core_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5
+     - 34
+     - x = 194.220 to 262.476 um
+   * - ``clk_core``
+     - south
+     - M5
+     - 1
+     - x = 134.364 um
+
+Every copy is placed in R0 with its origin on a multiple of 64 nm, as for ``baskunchak_fec``.
+The abstract opens 754 reserved M6 tracks and 1,050 reserved M7 tracks (y and x = 0.016 +
+0.256 k um from the origin), and over the block the chip may route only on those tracks and on
+M8 and M9 between the block's straps. The smallest pitch of copies that keeps both the track
+grid and the 40 um bump pattern is again 280 by 200 um, which leaves 11.296 um and 6.950 um
+between neighbouring copies.
+
+Power and clocks
+~~~~~~~~~~~~~~~~
+
+At the workload the grade draws 38.9 mW (0.622 W for sixteen copies), 29.2 mW of it in the
+memories, whose figures rest on their typical views and the specification's stated power. With
+the bumps on the same 40 um checkerboard from the block's origin (VDD columns at x = 36.998 to
+236.998 um and VSS columns at x = 26.998 to 226.998 um), the static drop is 0.90% on VDD and
+1.08% on VSS, the latter at the east edge beyond the last VSS column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - latency in the models, SS
+     - TT
+     - FF
+   * - ``clk_core``
+     - M5, south edge, x = 134.364 um
+     - 215.8 to 258.5 ps
+     - 166.5 to 197.3 ps
+     - 137.8 to 162.9 ps
+   * - ``clk_lane``
+     - M4, west edge, y = 74.172 um
+     - 80.7 to 90.6 ps
+     - 62.0 to 69.5 ps
+     - 51.4 to 57.9 ps
+   * - ``clk_ring``
+     - M5, north edge, x = 236.748 um
+     - 56.2 to 60.8 ps
+     - 43.1 to 46.8 ps
+     - 35.9 to 39.0 ps
+
+The grade's worst hold slack at FF is 6.5 ps, on the ring input ``ring_in_data[39]`` (8.0 ps
+on ``ring_in_data[5]`` in release 1.1), so the ring inputs' hold budget is as thin as there.

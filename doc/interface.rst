@@ -2,7 +2,9 @@ Baskunchak-FEC interface
 ========================
 
 This note gives what is seen at the block's ports and registers. The behaviour behind it is
-in :doc:`plan`.
+in :doc:`plan`. The 18-iteration grade (``baskunchak_fec_l18``) has the same ports, register
+map and record layout as ``baskunchak_fec``. Where a value differs between the two, both are
+given.
 
 Ports
 -----
@@ -249,7 +251,7 @@ dropped at a full FIFO.
      - a codeword was dropped since the previous committed codeword
    * - 89:78
      - cycles
-     - engine cycles from taking the codeword to releasing it, saturating at 4,095
+     - engine cycles from taking the codeword to releasing it, 277 + 256 i for ``i`` iterations (150 + 128 i in the 18-iteration grade), saturating at 4,095
    * - 127:90
      - \-
      - zero
@@ -313,7 +315,7 @@ Registers
      - ``CONTROL``
      - RW
      - 8 (18)
-     - bits 4:0 iteration limit, 0 is taken as 1 and values above the maximum as the maximum; other bits read zero
+     - bits 4:0 iteration limit, 0 is taken as 1 and values above the maximum (8, or 18 in the 18-iteration grade) as the maximum; other bits read zero
    * - 0x02
      - ``WEIGHT0``
      - RW
@@ -375,8 +377,8 @@ Registers
      - \-
      - reading returns the count of bin ``HIST_INDEX`` and clears it
 
-The block is built with ``COLS_PER_CYCLE = 1``; reset values in parentheses apply with
-``COLS_PER_CYCLE = 2``. ``HIST_INDEX`` can be written while the histogram sweep runs. Counters are 32 bits and wrap.
+Reset values in parentheses are those of the 18-iteration grade (``COLS_PER_CYCLE = 2``), and
+the others those of ``baskunchak_fec`` (``COLS_PER_CYCLE = 1``). ``HIST_INDEX`` can be written while the histogram sweep runs. Counters are 32 bits and wrap.
 A write to a read-only register, an access to an unlisted address, and a histogram access
 before the sweep is done get an error response and change nothing. A write response returns
 the value that the register holds after the write.

@@ -411,3 +411,125 @@ Margins
 
 Timing figures from the layout rest on the memories' typical views, derated by 10%, and are
 estimates until the memories have views at the slow and fast corners.
+
+18-iteration grade
+------------------
+
+The grade (``baskunchak_fec_l18``, :doc:`plan`, 18-iteration grade) is laid out by the same
+scripts as ``baskunchak_fec``, with the memories, banks, channels, grid, rules, clock trees
+and scan chains placed by the same queries. Only its outline and pins differ, and they are set
+in ``flow/settings/baskunchak_fec_l18.tcl``.
+
+Cells
+~~~~~
+
+The engine at two columns doubles the vote units and the slots, and the rest of the block is
+unchanged. Synthesized cells by unit, without the ten memories:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - ``baskunchak_fec``
+     - ``baskunchak_fec_l18``
+   * - LDPC engine
+     - 24,183
+     - 32,466
+   * - BCH decoder
+     - 9,517
+     - 9,477
+   * - frame stores
+     - 6,532
+     - 6,508
+   * - lane input
+     - 4,169
+     - 4,161
+   * - analyzer
+     - 2,438
+     - 2,441
+   * - register file
+     - 1,578
+     - 1,570
+   * - framer
+     - 1,086
+     - 1,020
+   * - ring node
+     - 784
+     - 784
+   * - reset synchronizers and top
+     - 32
+     - 32
+   * - total
+     - 50,319
+     - 58,459
+
+The grade's 58,459 cells lie below the 59,797 of the earlier two-column count above and well
+inside the ceiling of 120,000. It has 8,596 flops against 8,444.
+
+Outline
+~~~~~~~
+
+The outline is sized by the formula given under Outline above, from the grade's own synthesized
+netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - value
+   * - ``A_syn``, 58,459 standard cells
+     - 8,055.7 um2
+   * - ``A_scan``, 8,596 flops
+     - 626.6 um2
+   * - ``g``
+     - 10%
+   * - ``A_tap``
+     - 265.7 um2
+   * - ``A_mem``
+     - 14,204.4 um2
+   * - core, rounded up to whole sites and rows
+     - 264.708 x 189.270 um
+   * - die
+     - 268.704 x 193.050 um (51,873 um2)
+
+Because the engine at two columns had met the clock in synthesis with almost no margin, the
+outline was frozen only after the first full pass. In that pass the cell area grew 7.0% from
+the scan netlist (8,682.4 um2) to the routed block (9,289.9 um2), below the 10% of the formula,
+and the utilization script measured 46.76% after global placement, 46.91% after placement
+repair, 47.10% after the clock tree, 47.17% after routing and 47.18% after the ECO. The routed
+block lies within one point of 48%, so the outline was frozen as sized. Sized from the measured
+7.0% it would have been about 1.2% smaller in area, for another full pass. The die area stands in the
+grade's configuration as a goal of at most 51,874 um2 until the locked limits take it.
+
+Pins
+~~~~
+
+Every pin keeps its edge, layer and order along the edge from release 1.1, whose pins are
+those of release 1.0. ``flow/spread_pins.tcl`` reads ``flow/settings/pins.tcl`` and moves each
+pin along its edge by the ratio of the edges' lengths (1.0275 along the north and south edges,
+1.0273 along the west and east edges), back onto its layer's pin grid. Pins on the north and
+east edges keep their depth from the die's edge. The pins stay in their regions, since the
+memories do not grow with the outline. ``scripts/check_pin_order.py`` compares the grade's
+abstract with release 1.0's summary edge by edge, and ``scripts/abstract_l18.txt`` holds the
+grade's own abstract for a later pin freeze.
+
+Syndrome ring and slots
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring's 16 positions and the ten slots are placed by the timing-driven global placement in
+the central band, as at one column, with no region or fence. The placer forms the ring into a
+closed loop of positions in the upper half of the band (positions 0 to 15 in order around it),
+with the two vote units below it. ``scripts/ring_placement.py`` reports where each position and
+each slot landed, taking a slot's shift registers, which steer its rotator, as its place.
+
+.. image:: ring_l18.png
+   :width: 600
+
+The picture is the placed grade of run 11 (``python3 scripts/ring_placement.py
+build/l18/place/place.def --picture doc/ring_l18.png``): ring flops coloured by position, each
+slot's read (R) and write (W) shift registers, the flip registers of the two vote units (V) and
+the memories in green. The write rotators sit beside the positions that they write: for seven of
+the ten slots, position ``r - 2`` is the nearest or second nearest of the 16. The read rotators
+sit between the ring and the vote units, 27 to 60 um from the position that they read, because
+each drives 128 inputs of its vote unit. The loop's two cycles meet the clock with room to spare
+in this placement (run 11, Loop timing), so no placement guide was added.

@@ -190,3 +190,23 @@ figure was not measured. The record of each run is the file named in the first c
      - 0
      - \-
      - \-
+   * - :doc:`11_grade_first_pass`
+     - 18-iteration grade, 2 columns, trial layout (586789f)
+     - placed and routed, outline sized at 10%: 47.18% routed, loop +0.243 / +0.268 placed
+     - +0.152
+     - 0
+     - +0.007
+     - 0
+     - \-
+     - 58,449
+     - 9,290
+   * - :doc:`11_grade_first_pass`
+     - 18-iteration grade, outline frozen (c2f9bb5)
+     - whole sign-off, GDS, views, SIGNOFF PASS, 38.9 mW
+     - +0.166
+     - 0
+     - +0.0065
+     - 0
+     - 0
+     - 58,449
+     - 9,290

@@ -70,9 +70,11 @@ step cases_regenerated regenerate_cases
 step cases_planted cases_planted
 
 # FUNCTION
-# The two levels' sign-off function groups, mutants the longest part, run beside the rest.
+# The two levels' sign-off function groups, mutants their longest part, run beside the rest.
 step signoff_function signoff_function baskunchak_fec lock,design,bench,coverage,mutants &
 step signoff_function_l18 signoff_function baskunchak_fec_l18 lock,design,bench,coverage,mutants &
+# The grade's flow through global placement, in its own build folder, runs beside them too.
+step flow_l18 make --no-print-directory ci-flow DESIGN=design_l18.json &
 step four_state bash tools/xcheck.sh
 step four_state_l18 env DESIGN=design_l18.json bash tools/xcheck.sh
 step four_state_planted xcheck_planted
@@ -82,7 +84,6 @@ step drain_reads_planted drain_reads_planted
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow make --no-print-directory ci-flow
-step flow_l18 make --no-print-directory ci-flow DESIGN=design_l18.json
 
 wait
 

@@ -7,11 +7,20 @@ import klayout.db as db
 
 # Windows of the die that sign-off DRC runs judged, and the share of the die that they cover
 # together. Each argument is the report folder of one run (--out); the die is cut into 27 by 19
-# windows, and a window is placed by the centre of its clipped wiring shapes.
-# Usage: $PYTHON_EXE scripts/drc_windows.py FOLDER...
+# windows (27 by 20 on the 18-iteration grade's die), and a window is placed by the centre of its
+# clipped wiring shapes.
+# Usage: $PYTHON_EXE scripts/drc_windows.py [--level baskunchak_fec_l18] FOLDER...
 
-DIE = (261.522, 187.920)
-COLUMNS, ROWS = 27, 19
+DIES = {"baskunchak_fec": ((261.522, 187.920), (27, 19)),
+        "baskunchak_fec_l18": ((268.704, 193.050), (27, 20))}
+LEVEL = "baskunchak_fec"
+if len(sys.argv) > 2 and sys.argv[1] == "--level":
+    LEVEL = sys.argv[2]
+    del sys.argv[1:3]
+if LEVEL not in DIES:
+    print(f"drc_windows: FAIL unknown level {LEVEL}")
+    sys.exit(1)
+DIE, (COLUMNS, ROWS) = DIES[LEVEL]
 CLIPPED_LAYERS = [(45, 0), (55, 0), (65, 0), (75, 0), (25, 0), (35, 0)]
 
 

@@ -4,7 +4,8 @@
 Reads a placed DEF and prints the centre of each ring position's 128 flops, and for each slot
 the centre of its shift registers (they steer its rotator) with the distance to the position it
 reads (r) or writes (r - 2), and that position's rank among the 16 by distance. With --picture
-it draws the ring flops coloured by position, the slots and the memories into a PNG.
+it draws the ring flops coloured by position, each slot's read (R) and write (W) shift
+registers, the two vote units' flip registers (V) and the memories into a PNG.
 """
 import argparse
 import math
@@ -118,6 +119,11 @@ def main():
             svg.append('<rect x="%.1f" y="%.1f" width="8" height="8" fill="%s"/>' % (sx * zoom - 4, y(sy) - 4, colour))
             svg.append('<text font-family="DejaVu Sans" x="%.1f" y="%.1f" font-size="12" fill="%s">%s%d</text>'
                        % (sx * zoom + 6, y(sy) + 4, colour, "R" if kind == "read" else "W", k))
+        for c in sorted(votes):
+            vx, vy = centre(votes[c])
+            svg.append('<circle cx="%.1f" cy="%.1f" r="6" fill="#06c"/>' % (vx * zoom, y(vy)))
+            svg.append('<text font-family="DejaVu Sans" x="%.1f" y="%.1f" font-size="12" fill="#06c">V%d</text>'
+                       % (vx * zoom + 8, y(vy) + 4, c))
         svg.append("</svg>")
         svg_file = os.path.splitext(arguments.picture)[0] + ".svg"
         open(svg_file, "w").write("\n".join(svg))

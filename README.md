@@ -7,14 +7,26 @@ BCH words of the information field, streams the 30,592 corrected information bit
 payload port, and writes one 128-bit record of decoding figures per codeword. A histogram of
 corrected bits and the decoder settings are reached over the chip's register ring.
 
-<img src="doc/layout.png" alt="routed layout" width="400">
+The repository holds two levels of the same RTL. `baskunchak_fec` updates one circulant column
+a cycle and allows 8 iterations; its 18-iteration grade, `baskunchak_fec_l18`, updates two and
+allows 18, for the test module's long-reach grade. The design description (`design.json` or
+`design_l18.json`) selects the level for every step.
 
-The picture is the routed block of run 10, which is release 1.1's (`make picture`), with the
-supply straps left out. The ten memories are the light green blocks.
+<img src="doc/layout.png" alt="routed layout" width="400"> <img src="doc/layout_l18.png" alt="routed layout of the 18-iteration grade" width="411">
+
+The pictures are the routed blocks of run 10, which is release 1.1's, and of run 11, the
+18-iteration grade's (`make picture`, `make picture DESIGN=design_l18.json`), with the supply
+straps left out. The ten memories are the light green blocks.
 
 ## Status
 
-**Signed off.** A whole sign-off from a clean checkout of commit `14a5c06` (run 10) gave
+**Both levels signed off.** The 18-iteration grade gave `SIGNOFF PASS` with every own check
+passing in its first whole sign-off (run 11, see [its section](#18-iteration-grade)).
+Release 1.2, which hands over both levels from one clean-checkout `make signoff`, is not
+released yet. `baskunchak_fec` is that of release 1.1: its synthesized netlist and routed DEF
+rebuild byte for byte from the current tree.
+
+For `baskunchak_fec`, a whole sign-off from a clean checkout of commit `14a5c06` (run 10) gave
 `SIGNOFF PASS` (28 checks pass, the rest not applicable), and all of the project's own checks
 passed on the same build. `signoff/pending` is empty. The outline and the pins are frozen
 (doc/plan.rst, RTL freeze), the die area stands in the locked limits as a goal, and the abstract
@@ -56,6 +68,44 @@ its module can show 102 (runs/06). DRC is judged on the windows that the sign-of
 513 windows (63.2%) with no judged marker. The other 189, mostly over the macros and along the
 die's edges, were judged by none (runs/10_release_1_1.rst, DRC windows).
 
+## 18-iteration grade
+
+`baskunchak_fec_l18` is the same RTL built from `design_l18.json`, whose define
+`FEC_COLS_PER_CYCLE=2` gives ten circulant slots, 128-cycle iterations and an iteration limit
+of 18 (doc/plan.rst, 18-iteration grade). Its cases are the reference model's at two columns in
+`tests/cases/l18`; the locked bench runs on them unchanged. It is laid out by the same scripts
+in its own outline, frozen after its first full pass, with release 1.1's pins in their order
+along each edge (doc/plan_floorplan.rst, 18-iteration grade; integration notes in
+doc/integration.rst).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns (850 MHz) | setup slack +0.166 ns (func, on the syndrome loop), +0.766 ns (shift) | 11 |
+| hold at SS and FF | met, 10 ps uncertainty | +0.0065 ns (FF), +0.021 ns (SS) | 11 |
+| lane, ring and shift clocks, port budgets | met | met in both modes at every corner | 11 |
+| clock skew per domain | 80 ps | core 32.9, lane 3.1, ring 1.2 ps at SS (memories included) | 11, own check |
+| clock slew at TT | 60 ps | 28.4 ps | 11 |
+| decode time per codeword | between 2,304 and 2,500 core cycles | 2,454 (iteration limit 18) | 11, bench |
+| cells | about 60,000 (ceiling 120,000) | 58,449 synthesized, 65,168 routed | 11 |
+| utilization | 48% within one point | 46.76% placed, 47.18% routed | 11, own check |
+| outline | 1.4:1, frozen after the first full pass | die 268.704 x 193.050 um (51,873 um2, goal at most 51,874) | 11 |
+| pins | release 1.1's edges and order | same order on every edge | 11, own check |
+| SLVT share | at most 32% | 1.8% | 11, own check |
+| signal layers M1-M7, power M8-M9; reserved tracks, clock trunks, padding | as stated; 0, 0, 0 | routing check passes; 0, 0, 0 | 11, rule reports |
+| static IR drop per rail | 2% | VDD 0.90%, VSS 1.08% (40 um bump checkerboard) | 11 |
+| DRC, LVS, router | clean | 0 judged markers in 108 of 540 windows; LVS and routing pass | 11 |
+| power at the workload | at most 48 mW | 38.9 mW (sixteen copies 0.62 W), 29.2 mW in the memories | 11 |
+| coverage | 90% lines and branches | 99.8% lines, 98.7% branches | 11 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | 11 |
+| scan | 16 chains, each in one domain | 16 chains shift clean in the netlist simulation | 11, own check |
+
+"11" is `DESIGN=design_l18.json SIGNOFF_ARGS=--record bash scripts/signoff.sh` on the grade's
+eight-thread build at commit `c2f9bb5` (runs/11_grade_first_pass.rst), whose record is in
+`runs/signoff.csv`. Timing and power through the memories rest on their typical views and are
+estimates. Mutant 13 of the grade's draw survives, since no codeword flips the 4,096 bits that it
+needs, and so do 102 and 108, as for `baskunchak_fec`. DRC was judged on the sign-off's default
+draw only.
+
 ## Release 1.1
 
 Release 1.1 cuts the block's power at the workload from 58.3 to 39.3 mW (sixteen copies from
@@ -89,12 +139,18 @@ views were byte for byte those of run 07 (runs/08_release.rst).
 
 | command | what it does |
 |---|---|
-| `bash scripts/ci.sh` | the landing checks, which CI runs through `.ci/run` |
+| `bash scripts/ci.sh` | the landing checks of both levels, which CI runs through `.ci/run` |
 | `make` | synthesis, floorplan, rules, power grid, scan, placement, clock trees, routing, ECO, finish and GDS in `build/` |
+| `make DESIGN=design_l18.json` | the same for the 18-iteration grade, in `build/l18/`; every target below takes `DESIGN` |
 | `make views` | hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, and the three rule reports |
-| `make picture` | the routed block's picture in `doc/layout.png` |
-| `make signoff` | rebuilds every stage, the views and the project's own checks, then runs the whole sign-off |
-| `signoff run signoff/baskunchak_fec.toml` | the sign-off command alone, on the current build |
+| `make picture` | the routed block's picture in `doc/layout.png` (`doc/layout_l18.png`) |
+| `make signoff` | for each level in turn, rebuilds every stage, the views and the project's own checks, then runs the whole sign-off |
+| `signoff run signoff/baskunchak_fec.toml` | the sign-off command alone, on the current build (`signoff/baskunchak_fec_l18.toml` for the grade) |
+
+CI runs, for both levels, the sign-off's lock, design, bench, coverage and mutant checks, the
+four-state run, the drain read check, and the flow through global placement with its floorplan
+and utilization checks, equivalence and the early sign-off; `make signoff` runs everything
+else. The two levels' function checks and the grade's flow run side by side in CI.
 
 The project needs the sign-off command `signoff` (only its `SIGNOFF PASS` signs the block
 off), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout,
