@@ -20,11 +20,12 @@ straps left out. The ten memories are the light green blocks.
 
 ## Status
 
-**Both levels signed off.** The 18-iteration grade gave `SIGNOFF PASS` with every own check
-passing in its first whole sign-off (run 11, see [its section](#18-iteration-grade)).
-Release 1.2, which hands over both levels from one clean-checkout `make signoff`, is not
-released yet. `baskunchak_fec` is that of release 1.1: its synthesized netlist and routed DEF
-rebuild byte for byte from the current tree.
+**Both levels signed off.** `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+commit `6133021` rebuilt both levels and gave `SIGNOFF PASS` at each, with every own check
+passing and every recorded figure equal to that of runs 10 and 11 (runs/12_release_1_2.rst).
+The 18-iteration grade first signed off in run 11 ([its section](#18-iteration-grade)).
+`baskunchak_fec` is that of release 1.1: its synthesized netlist and routed DEF rebuild byte
+for byte. `signoff/pending` is empty.
 
 For `baskunchak_fec`, a whole sign-off from a clean checkout of commit `14a5c06` (run 10) gave
 `SIGNOFF PASS` (28 checks pass, the rest not applicable), and all of the project's own checks
@@ -105,6 +106,21 @@ eight-thread build at commit `c2f9bb5` (runs/11_grade_first_pass.rst), whose rec
 estimates. Mutant 13 of the grade's draw survives, since no codeword flips the 4,096 bits that it
 needs, and so do 102 and 108, as for `baskunchak_fec`. DRC was judged on the sign-off's default
 draw only.
+
+## Release 1.2
+
+Release 1.2 adds the 18-iteration grade, `baskunchak_fec_l18`, beside `baskunchak_fec`, which is
+unchanged from release 1.1 (same netlist, routed block, views and abstract). The two blocks
+never share a die. For the chip:
+
+- the grade's die is 268.704 x 193.050 um, with release 1.1's pins in their order along each
+  edge (doc/integration.rst, 18-iteration grade)
+- its timing models, abstract and constraints come from `make views DESIGN=design_l18.json`
+- it draws 38.9 mW at the workload (0.62 W for sixteen copies), with a static drop of 0.90%
+  (VDD) and 1.08% (VSS)
+- `CONTROL` resets to 18 and takes iteration limits up to 18 (doc/interface.rst)
+
+The release run follows on the build of `make signoff` (runs/12_release_1_2.rst).
 
 ## Release 1.1
 
