@@ -46,3 +46,63 @@ The whole target took 142 minutes. Each level's record came out equal to its ear
 
 The own checks of the grade are those of ``baskunchak_fec`` and the pin order check against
 release 1.0's abstract (release 1.1 has the same pins).
+
+DRC windows of the grade
+------------------------
+
+The sign-off's DRC judges 108 of the grade's 540 windows (27 columns by 20 rows) in a run. On
+run 11's build, ``signoff run signoff/baskunchak_fec_l18.toml --only drc --seed N -j 4`` ran for
+seeds 1 and 2, one at a time beside the clean-checkout sign-off, in 64 and 50 minutes. With the
+default draw of run 11, ``scripts/drc_windows.py --level baskunchak_fec_l18`` counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - judged markers
+     - markers in rules not judged
+     - new windows
+     - windows judged so far
+   * - default (run 11)
+     - 0
+     - 107,360
+     - 108
+     - 108
+   * - seed 1
+     - 0
+     - 106,106
+     - 56
+     - 164
+   * - seed 2
+     - 0
+     - 107,106
+     - 33
+     - 197
+
+Together they judged 197 of the 540 windows (36.5%), with no judged marker. The other 343 were
+judged by none; most lie over the frame-store banks, the record FIFO and the histogram, and along
+the edges. Seed 3 was stopped unfinished to give the release runs the machine. Release 1.1's
+block was judged in 324 of its 513 windows over 23 draws (run 10).
+
+Release run
+-----------
+
+With the clone's checkout moved to the release commit 3ea4ba8, where no stage input differs
+from 6133021, ``SIGNOFF_ARGS="--release -j 7" bash scripts/signoff.sh`` ran once for each level
+(``DESIGN=design.json`` and ``DESIGN=design_l18.json``), side by side on the build of the
+clean-checkout sign-off, with seven cores each. Both passed, every own check included, and each
+compared its figures with its rows of ``runs/signoff.csv``, in 78 and 79 minutes:
+
+::
+
+    SIGNOFF PASS baskunchak_fec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS baskunchak_fec_l18: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+
+Not run
+-------
+
+- DRC beyond the three draws of the grade above.
+- The memories have typical views only, so timing and power through them are estimates.
+- The tags of releases 1.0 and 1.1 still rebuild their blocks, but their own lock check now
+  fails, because the locked limits gained the grade's file after them.

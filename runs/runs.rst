@@ -210,3 +210,33 @@ figure was not measured. The record of each run is the file named in the first c
      - 0
      - 58,449
      - 9,290
+   * - :doc:`12_release_1_2`
+     - both levels from a clean checkout (6133021)
+     - make signoff: SIGNOFF PASS at both levels, records equal to runs 10 and 11
+     - +0.150, +0.166
+     - 0
+     - +0.0080, +0.0065
+     - 0
+     - 0
+     - 50,309, 58,449
+     - 8,119, 9,290
+   * - :doc:`12_release_1_2`
+     - release 1.2 (3ea4ba8), release runs
+     - whole sign-off at the release bars on that build, SIGNOFF PASS at both levels
+     - +0.150, +0.166
+     - 0
+     - +0.0080, +0.0065
+     - 0
+     - 0
+     - 50,309, 58,449
+     - 8,119, 9,290
+   * - :doc:`12_release_1_2`
+     - 18-iteration grade, run 11's build, DRC seeds
+     - 3 DRC draws (default, seeds 1 and 2): 197 of 540 windows judged, 0 judged markers
+     - +0.166
+     - \-
+     - +0.0065
+     - \-
+     - 0
+     - \-
+     - \-

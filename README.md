@@ -104,8 +104,9 @@ doc/integration.rst).
 eight-thread build at commit `c2f9bb5` (runs/11_grade_first_pass.rst), whose record is in
 `runs/signoff.csv`. Timing and power through the memories rest on their typical views and are
 estimates. Mutant 13 of the grade's draw survives, since no codeword flips the 4,096 bits that it
-needs, and so do 102 and 108, as for `baskunchak_fec`. DRC was judged on the sign-off's default
-draw only.
+needs, and so do 102 and 108, as for `baskunchak_fec`. Three DRC draws (the default and seeds 1
+and 2) judged 197 of the grade's 540 windows (36.5%) with no judged marker; the rest, mostly over
+the macros and along the edges, were judged by none (runs/12_release_1_2.rst).
 
 ## Release 1.2
 
@@ -120,7 +121,13 @@ never share a die. For the chip:
   (VDD) and 1.08% (VSS)
 - `CONTROL` resets to 18 and takes iteration limits up to 18 (doc/interface.rst)
 
-The release run follows on the build of `make signoff` (runs/12_release_1_2.rst).
+Release 1.2 is commit `3ea4ba8` (tag `release-1.2`). Its release runs,
+`SIGNOFF_ARGS=--release bash scripts/signoff.sh` for each level on the build of the clean-checkout
+`make signoff`, gave `SIGNOFF PASS` at both levels (29 passed each, figures compared with the
+record) with every own check passing (runs/12_release_1_2.rst). A clean checkout of it rebuilds
+both released blocks, their views and every check with `make signoff SIGNOFF_ARGS=--release`.
+The tags of releases 1.0 and 1.1 still rebuild their blocks, but their own lock check now fails,
+since the locked limits gained the grade's file after them.
 
 ## Release 1.1
 
