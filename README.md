@@ -25,11 +25,12 @@ commit `6133021` rebuilt both levels and gave `SIGNOFF PASS` at each, with every
 passing and every recorded figure equal to that of runs 10 and 11 (runs/12_release_1_2.rst).
 The 18-iteration grade first signed off in run 11 ([its section](#18-iteration-grade)).
 `baskunchak_fec` is that of release 1.1: its synthesized netlist and routed DEF rebuild byte
-for byte. `signoff/pending` is empty.
+for byte. Both levels are released in release 1.2 (commit `3ea4ba8`). `signoff/pending` is
+empty.
 
 For `baskunchak_fec`, a whole sign-off from a clean checkout of commit `14a5c06` (run 10) gave
 `SIGNOFF PASS` (28 checks pass, the rest not applicable), and all of the project's own checks
-passed on the same build. `signoff/pending` is empty. The outline and the pins are frozen
+passed on the same build. The outline and the pins are frozen
 (doc/plan.rst, RTL freeze), the die area stands in the locked limits as a goal, and the abstract
 is checked against release 1.0's. The RTL changes since the freeze are listed there with their
 reasons.
