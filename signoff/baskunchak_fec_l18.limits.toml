@@ -90,4 +90,8 @@ min = 2304
 max = 2500
 
 # OUTLINE
-# 1.4:1, sized for 48% utilization from this level's own netlist; joins as a die-area goal when it is frozen
+# Frozen after the first full pass: die 268.704 x 193.050 um (core 264.708 x 189.270 um, 1.4:1, sized for 48% utilization)
+
+[[goal]]
+figure = "die_area_um2"
+max = 51874
