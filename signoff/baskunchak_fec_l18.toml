@@ -127,13 +127,6 @@ reason = "response held by the core side until the request falls, taken when the
 figure = "power_mw"
 max = 48
 
-# OUTLINE
-# Frozen after the grade's first full pass, until the lock takes it: die 268.704 x 193.050 um
-# (core 264.708 x 189.270 um, 1.4:1, sized for 48% utilization)
-[[goal]]
-figure = "die_area_um2"
-max = 51874
-
 # POWER
 # Bumps on a 40 um checkerboard over the block, each feeding its M9 strap at three points across
 # its pad (doc/plan.rst, Power feed), laid on this level's outline by scripts/bump_sources.py
