@@ -58,7 +58,7 @@ $(eval $(call stage,cts,flow/cts.tcl flow/clock_trunks.tcl $(COMMON) $(S)/place.
 $(eval $(call stage,route,flow/route.tcl flow/clock_trunks.tcl $(COMMON) $(S)/place.tcl $(S)/cts.tcl $(SDC) $(BUILD)/cts/cts.odb $(BUILD)/rules/padding.tcl $(BUILD)/rules/clock_layers.tcl,cts,$(LAYOUT) flow/route.tcl))
 $(eval $(call stage,eco,flow/eco.tcl flow/clock_trunks.tcl $(COMMON) $(S)/place.tcl $(S)/cts.tcl $(SDC) $(BUILD)/route/route.odb $(BUILD)/rules/padding.tcl $(BUILD)/rules/clock_layers.tcl,route,$(LAYOUT) flow/eco.tcl))
 $(eval $(call stage,finish,flow/finish.tcl $(COMMON) $(S)/finish.tcl $(S)/place.tcl $(SDC) $(BUILD)/eco/eco.odb,eco,$(LAYOUT) flow/finish.tcl))
-$(eval $(call stage,place,flow/place.tcl flow/channel_report.tcl $(COMMON) $(S)/floorplan.tcl $(S)/place.tcl $(SDC) $(BUILD)/global_place/global_place.odb $(BUILD)/rules/padding.tcl,global_place,$(LAYOUT) flow/place.tcl))
+$(eval $(call stage,place,flow/place.tcl flow/channel_report.tcl flow/spares.tcl $(COMMON) $(S)/floorplan.tcl $(S)/place.tcl $(S)/spares.tcl $(SDC) $(BUILD)/global_place/global_place.odb $(BUILD)/rules/padding.tcl,global_place,$(LAYOUT) flow/place.tcl))
 
 FORCE:
 

@@ -15,6 +15,11 @@ set_routing_layers -signal $signal_layers
 source $build/rules/padding.tcl
 set block [ord::get_db_block]
 
+# SPARE CELLS
+# Among the logic after the first placement and the chain stitching, before the tree, so that
+# the chains and the synthesized netlist stay as they are
+source flow/spares.tcl
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 # Every switching port gets its own buffer; repair then sizes drivers and buffers long and
 # heavily loaded nets, scan_en among them.
