@@ -17,6 +17,11 @@ foreach inst [$block getInsts] {
 }
 
 proc spare_point_free {x y} {
+  set core $::core
+  set margin [expr {round($::spare_macro_clearance * $::dbu)}]
+  if {$x < [$core xMin] + $margin || $x > [$core xMax] - $margin || $y < [$core yMin] + $margin || $y > [$core yMax] - $margin} {
+    return 0
+  }
   foreach box $::keep_outs {
     lassign $box x0 y0 x1 y1
     if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
@@ -26,10 +31,11 @@ proc spare_point_free {x y} {
   return 1
 }
 
-# The nearest point clear of the keep-outs, searched in widening squares of 1 um steps
-proc spare_free_point {x y} {
+# The nearest point clear of the keep-outs, searched in widening squares of 1 um steps up to
+# reach um away; an empty list where there is none
+proc spare_free_point {x y reach} {
   set step [expr {round($::dbu)}]
-  for {set ring 0} {$ring < 100} {incr ring} {
+  for {set ring 0} {$ring <= $reach} {incr ring} {
     for {set dx -$ring} {$dx <= $ring} {incr dx} {
       foreach dy [list -$ring $ring] {
         foreach {px py} [list [expr {$x + $dx * $step}] [expr {$y + $dy * $step}] [expr {$x + $dy * $step}] [expr {$y + $dx * $step}]] {
@@ -40,7 +46,7 @@ proc spare_free_point {x y} {
       }
     }
   }
-  error "no point clear of the macros near $x $y"
+  return {}
 }
 
 # CLUSTER POINTS
@@ -49,8 +55,11 @@ set points {}
 set pitch [expr {round($spare_pitch * $dbu)}]
 for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
   for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-    if {[spare_point_free $x $y]} {
-      lappend points [list grid $x $y]
+    # A point on a macro's edge moves off it, so that the logic along the edge keeps its
+    # cluster; one deep inside a macro is dropped.
+    set point [spare_free_point $x $y [expr {int($spare_pitch / 4)}]]
+    if {[llength $point]} {
+      lappend points [concat grid $point]
     }
   }
 }
@@ -72,7 +81,11 @@ foreach pattern $spare_units {
   for {set index 0} {$index < $spare_unit_clusters} {incr index} {
     set x [expr {$sum_x / $count}]
     set y [expr {$sum_y / $count + (2 * $index - 1) * $pitch / 4}]
-    lappend points [concat $unit [spare_free_point $x $y]]
+    set point [spare_free_point $x $y 100]
+    if {![llength $point]} {
+      error "no point clear of the macros near the flops of $unit"
+    }
+    lappend points [concat $unit $point]
   }
 }
 

@@ -1,4 +1,4 @@
-# Spare cells for metal-only changes (doc/plan_floorplan.rst, Spare cells)
+# Spare cells for metal-only changes
 # Kinds and counts of one cluster, from the cells that synthesis and repair already use
 set spare_cluster {
   INVx1_ASAP7_75t_R 2
@@ -13,7 +13,7 @@ set spare_cluster {
   OAI22x1_ASAP7_75t_R 1
   XOR2x1_ASAP7_75t_R 1
   XNOR2x1_ASAP7_75t_R 1
-  DFFHQNx1_ASAP7_75t_L 1
+  DFFHQNx1_ASAP7_75t_R 1
 }
 set spare_tie TIELOx1_ASAP7_75t_L
 set spare_tie_fanout 8
@@ -29,4 +29,4 @@ set spare_units {
 }
 set spare_unit_clusters 2
 # Clearance of a grid point from a macro, in um
-set spare_macro_clearance 4.0
+set spare_macro_clearance 2.5
