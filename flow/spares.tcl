@@ -133,7 +133,8 @@ foreach point $points {
       if {$tie_net eq "NULL" || $tie_load + [llength $inputs] > $spare_tie_fanout} {
         set tie_name [format "spare_%03d_tie_%d" $cluster $ties]
         set tie [odb::dbInst_create $block $tie_master $tie_name]
-        set tie_net [odb::dbNet_create $block $tie_name]
+        # The net may not share the cell's name, since a Verilog netlist holds both in one scope.
+        set tie_net [odb::dbNet_create $block ${tie_name}_low]
         [$tie findITerm L] connect $tie_net
         $tie setDoNotTouch 1
         lappend tie_nets $tie_net
