@@ -20,6 +20,14 @@ DEFAULT_SEED = 2026
 LIMIT_SETTINGS = (0x1c, 0x000090a0, 0x11111111, 0x00000011)
 SET_NUMBERS = {"workload": 1, "short": 2, "limit": 3, "noise": 4}
 
+# A received word whose syndrome fills these block rows makes whole columns flip together. With
+# two columns per cycle a step's flips land after the next step's reads, so the odd columns of
+# consecutive steps, which share three block rows, vote on the same syndrome and flip together.
+# Under the limit settings this word flips 16 to 18 columns in each of iterations 1 to 5, so the
+# flip sum passes 4,096 and 8,192. With one column per cycle none of the 65,536 whole-row
+# syndromes flips more than 1,664 bits under these settings, so only the two-column set carries it.
+WHOLE_ROWS = (0, 3, 4, 5, 6, 7, 8, 10, 11, 12, 13, 14, 15)
+
 # CONTROL 0 is taken as one iteration, and at channel weight 15 a bit whose decision equals the
 # received bit never flips, so the residual weight is that of the received word's syndrome
 NOISE_SETTINGS = (0x00, 0x0000000f, 0x00000000, 0x00000000)
@@ -297,7 +305,7 @@ def check_workload(library, cols):
 
 
 def build_limit(decoder, seed, short):
-    """The short codewords under the limit settings, then two that run to the limit."""
+    """The short codewords under the limit settings, then those that run to the limit."""
     library = Library(decoder, LIMIT_SETTINGS)
     for entry in short.entries:
         library.add(entry["name"], entry["received"], entry["errors"])
@@ -311,17 +319,38 @@ def build_limit(decoder, seed, short):
         payload, figures, record = decoder.decode(received, LIMIT_SETTINGS)
         if figures["corrections"] + figures["bch0_count"] + figures["bch1_count"] > 255:
             library.add("bin above 255", received, 3000, information)
-            return library
-    raise RuntimeError("no codeword reaches 256 corrected bits under the limit settings")
+            break
+    else:
+        raise RuntimeError("no codeword reaches 256 corrected bits under the limit settings")
+
+    # Errors on the parity columns alone give the syndrome of whole block rows
+    if decoder.cols_per_cycle == 2:
+        information = source.information()
+        codeword = decoder.ldpc.encode(information).reshape(-1)
+        syndrome = np.zeros(code.CHECKS, dtype=np.int16)
+        for row in WHOLE_ROWS:
+            syndrome[row * code.CIRCULANT:(row + 1) * code.CIRCULANT] = 1
+        errors = np.zeros(code.BITS, dtype=np.uint8)
+        errors[model.INFO_BITS:] = (decoder.ldpc.parity_inverse() @ syndrome) & 1
+        library.add("whole block rows", codeword ^ errors, int(errors.sum()), information)
+    return library
 
 
-def check_limit(library, short):
+def check_limit(library, short, cols):
     problems = []
     if not any(a["record"] != b["record"] for a, b in zip(library.entries, short.entries)):
         problems.append("no short codeword decodes differently under the limit settings")
     f = library.entries[len(short.entries)]["figures"]
     if f["converged"]:
         problems.append("the heavy limit codeword converges")
+
+    # Bit 12 of the flip sum only shows a fault when the sum passes a multiple of 4,096
+    if cols == 2:
+        by_name = {entry["name"]: entry for entry in library.entries}
+        f = by_name["whole block rows"]["figures"]
+        if f["flips"] <= 8192 or f["iterations"] != model.MAX_LIMIT[cols]:
+            problems.append("the whole block rows codeword flips %d bits in %d iterations, where more than "
+                            "8,192 bits in %d are needed" % (f["flips"], f["iterations"], model.MAX_LIMIT[cols]))
     return problems
 
 
@@ -404,7 +433,7 @@ def main():
     short.summary("short")
     limit = build_limit(decoder, arguments.seed, short)
     limit.summary("limit")
-    problems += check_limit(limit, short)
+    problems += check_limit(limit, short, arguments.cols)
     noise = build_noise(decoder, arguments.seed)
     noise.summary("noise")
     problems += check_noise(noise)
