@@ -12,7 +12,11 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 # Equivalence of the placed netlist with the RTL: eqcheck, from a reference that gatesyn writes.
 # eqcheck refuses paths through a link and inputs in its working folder, so it runs in the real
 # folder with its inputs one folder below.
-EQUIVALENCE_DIR = $(BUILD)/eqcheck
+# By default the netlist placed by the CI flow against the RTL; the routed base and a metal-only
+# change name their own database, RTL and folder.
+EQUIVALENCE_DIR ?= $(BUILD)/eqcheck
+EQUIVALENCE_DB ?= $(BUILD)/global_place/global_place.odb
+EQUIVALENCE_RTL ?= $(RTL_FILES)
 MACRO_LIBS = $(addprefix $(PLATFORM)/lib/NLDM/,fakeram7_64x256.lib fakeram_256x128.lib fakeram7_256x32.lib)
 SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_,\
   AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
@@ -23,8 +27,9 @@ define equivalence
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
 	  $(addprefix -D ,$(RTL_DEFINES)) \
 	  --remove-port scan_out --findings $(EQUIVALENCE_DIR)/in/findings.txt \
-	  -o $(EQUIVALENCE_DIR)/in/reference.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/reference.log 2>&1
-	$(LAYOUT) tools/netlist_without_scan_out.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1
+	  -o $(EQUIVALENCE_DIR)/in/reference.v $(EQUIVALENCE_RTL) > $(EQUIVALENCE_DIR)/reference.log 2>&1
+	EQUIVALENCE_DB=$(EQUIVALENCE_DB) EQUIVALENCE_NETLIST=$(EQUIVALENCE_DIR)/in/netlist.v \
+	  $(LAYOUT) tools/netlist_without_scan_out.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1
 	cp -r $(BUILD)/synth/stages $(EQUIVALENCE_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \

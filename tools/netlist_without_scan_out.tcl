@@ -1,5 +1,5 @@
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
-read_db $build/global_place/global_place.odb
+read_db [expr {[info exists ::env(EQUIVALENCE_DB)] ? $::env(EQUIVALENCE_DB) : "$build/global_place/global_place.odb"}]
 
 # The reference has no scan outputs.
 set block [ord::get_db_block]
@@ -8,4 +8,6 @@ foreach bterm [$block getBTerms] {
     odb::dbBTerm_destroy $bterm
   }
 }
-write_verilog $build/eqcheck/in/netlist.v
+# Cells with no logic (taps, fill) are left out.
+write_verilog -remove_cells {TAPCELL_* FILLER* DECAP*} \
+  [expr {[info exists ::env(EQUIVALENCE_NETLIST)] ? $::env(EQUIVALENCE_NETLIST) : "$build/eqcheck/in/netlist.v"}]
