@@ -65,30 +65,46 @@ FORCE:
 # GDS
 # The cells' layouts are merged into the routed DEF; the memories are abstracts with no layout.
 # KLayout's technology file takes its LEF paths from the DEF's folder, so it is made there.
-KLAYOUT_TECH = $(BUILD)/final/klayout.lyt
+define stream
+	cp $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(1)/klayout_tech.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(1)/klayout.lyt --reference-dir $(1) \
+	  --lef-files $(1)/klayout_tech.lef $(addprefix $(PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram_256x128.lef fakeram7_256x32.lef)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(1)/$(TOP).def \
+	  -rd in_files="$(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)" \
+	  -rd seal_file="" -rd out_file=$(1)/$(TOP).gds -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+endef
+
 gds: $(BUILD)/final/$(TOP).gds
 $(BUILD)/final/$(TOP).gds: $(BUILD)/finish/done
-	cp $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(BUILD)/final/klayout_tech.lef
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
-	  --output $(KLAYOUT_TECH) --reference-dir $(BUILD)/final \
-	  --lef-files $(BUILD)/final/klayout_tech.lef $(addprefix $(PLATFORM)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram_256x128.lef fakeram7_256x32.lef)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(BUILD)/final/$(TOP).def \
-	  -rd in_files="$(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/final/gds.log 2>&1 || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	$(call stream,$(BUILD)/final)
+
+# ROUTED BLOCK
+# The views and checks read the base's routed block, unless a metal-only change names its own
+# stage: FINAL_STAGE and RULES_STAGE its stage, FINAL its folder, and the hand-off and check
+# reports go to folders of its own.
+FINAL_STAGE ?= finish
+FINAL ?= $(BUILD)/final
+RULES_STAGE ?= eco
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_RUN ?= $(BUILD)/handoff_run
+CHECKS_DIR ?= $(BUILD)
+export FINAL_DIR = $(FINAL)
+export HANDOFF HANDOFF_RUN CHECKS_DIR
 
 # PICTURE
 # The routed block for the README, from the final DEF
-picture: $(BUILD)/finish/done
-	$(PICTURE) scripts/layout_picture.tcl > $(BUILD)/final/picture.log 2>&1
-	convert $(BUILD)/final/layout.png -resize 800x -colors 64 doc/layout$(if $(GRADE),_$(GRADE)).png
+picture: $(BUILD)/$(FINAL_STAGE)/done
+	$(PICTURE) scripts/layout_picture.tcl > $(FINAL)/picture.log 2>&1
+	convert $(FINAL)/layout.png -resize 800x -colors 64 doc/layout$(if $(GRADE),_$(GRADE)).png
 
 # CHECKS
 # The three manufacturability rules on the routed block, each to read zero
-rule-reports: $(BUILD)/eco/done
-	RULES_STAGE=eco $(LAYOUT) flow/rule_reports.tcl > $(BUILD)/eco/rule_reports.log 2>&1
-	@tail -1 $(BUILD)/eco/rule_reports.log
-	@for report in $(BUILD)/eco/rule_*.rpt; do grep -q "^violations 0$$" $$report || { echo "$$report"; exit 1; }; done
+rule-reports: $(BUILD)/$(RULES_STAGE)/done
+	RULES_STAGE=$(RULES_STAGE) $(LAYOUT) flow/rule_reports.tcl > $(BUILD)/$(RULES_STAGE)/rule_reports.log 2>&1
+	@tail -1 $(BUILD)/$(RULES_STAGE)/rule_reports.log
+	@for report in $(BUILD)/$(RULES_STAGE)/rule_*.rpt; do grep -q "^violations 0$$" $$report || { echo "$$report"; exit 1; }; done
 
 check-floorplan: $(BUILD)/global_place/done
 	$(LAYOUT) scripts/check_floorplan.tcl
@@ -114,10 +130,8 @@ ci-flow: $(BUILD)/global_place/done
 # its own, from copies of the constraints without their input drivers, so that the clock port's
 # driver is not counted into every arc. Logs, those copies and the reports of the checks go to
 # $(BUILD)/handoff_run.
-HANDOFF = $(BUILD)/handoff
-HANDOFF_RUN = $(BUILD)/handoff_run
 VIEW_SCRIPTS = $(wildcard flow/views_*.tcl) $(S)/views.tcl scripts/check_views.tcl scripts/check_netlist.tcl
-RULE_REPORTS = $(addprefix $(BUILD)/eco/rule_,reserved_tracks.rpt clock_trunks.rpt padding.rpt)
+RULE_REPORTS = $(addprefix $(BUILD)/$(RULES_STAGE)/rule_,reserved_tracks.rpt clock_trunks.rpt padding.rpt)
 view = $(1) > $(HANDOFF_RUN)/$(2).log 2>&1 || { tail -20 $(HANDOFF_RUN)/$(2).log; exit 1; }
 
 # The merged layout holds one top cell, named as the block, over the die of the routed DEF, and
@@ -148,12 +162,12 @@ export check_gds
 
 .PHONY: views
 views: $(HANDOFF_RUN)/done
-$(HANDOFF_RUN)/done: $(BUILD)/final/$(TOP).gds $(BUILD)/eco/done $(VIEW_SCRIPTS) $(SDC) flow/rule_reports.tcl $(S)/rules.tcl
+$(HANDOFF_RUN)/done: $(FINAL)/$(TOP).gds $(BUILD)/$(RULES_STAGE)/done $(VIEW_SCRIPTS) $(SDC) flow/rule_reports.tcl $(S)/rules.tcl
 	@echo "== views"
 	rm -rf $(HANDOFF) $(HANDOFF_RUN) && mkdir -p $(HANDOFF)/rules $(HANDOFF_RUN)/model_sdc
 	@date +%s > $(HANDOFF_RUN)/started
-	cp $(BUILD)/final/$(TOP).gds $(HANDOFF)/
-	$(call view,python3 -c "$$check_gds" $(HANDOFF)/$(TOP).gds $(BUILD)/final/$(TOP).def $(TOP) 'fakeram.*',check_gds)
+	cp $(FINAL)/$(TOP).gds $(HANDOFF)/
+	$(call view,python3 -c "$$check_gds" $(HANDOFF)/$(TOP).gds $(FINAL)/$(TOP).def $(TOP) 'fakeram.*',check_gds)
 	for file in $(SDC); do sed '/^ *set_driving_cell/d' $$file > $(HANDOFF_RUN)/model_sdc/$$(basename $$file); done
 	! grep -l set_driving_cell $(HANDOFF_RUN)/model_sdc/*.sdc
 	$(call view,$(LAYOUT) flow/views_abstract.tcl,abstract)
@@ -183,29 +197,113 @@ check-abstract: $(HANDOFF_RUN)/done
 
 # SIGN-OFF
 # Both levels, one after the other: every stage of the flow (each defined by the stage template
-# above) is run again to the GDS, then the script builds the views and runs the sign-off command
-# and the project's own checks. A failing level does not stop the other, but fails the target.
+# above) is run again to the GDS, the ID change is made on that base, then the script builds the
+# changed block's views and runs the sign-off command and the project's own checks on it.
+# signoff-base signs off the base itself, as it was recorded once before the change. A failing
+# level does not stop the other, but fails the target.
 SIGNOFF_STAGES := $(shell grep -o 'call stage,[a-z_0-9]*' Makefile | cut -d , -f 2)
 LEVEL_DESIGNS = design.json design_l18.json
 
-.PHONY: signoff signoff-level check-skew
-signoff:
+.PHONY: signoff signoff-level signoff-base signoff-base-level check-skew
+signoff signoff-base:
 	@status=0; for design in $(LEVEL_DESIGNS); do \
-	  env -u BUILD -u LEVEL -u RTL_FILES -u RTL_DEFINES $(MAKE) --no-print-directory signoff-level DESIGN=$$design || status=1; \
+	  env -u BUILD -u LEVEL -u RTL_FILES -u RTL_DEFINES $(MAKE) --no-print-directory $@-level DESIGN=$$design || status=1; \
 	done; exit $$status
 
 signoff-level:
+	rm -f $(foreach stage,$(SIGNOFF_STAGES),$(BUILD)/$(stage)/done)
+	$(MAKE) --no-print-directory gds id-eco
+	CHANGE=id bash scripts/signoff.sh
+
+signoff-base-level:
 	rm -f $(foreach stage,$(SIGNOFF_STAGES),$(BUILD)/$(stage)/done)
 	$(MAKE) --no-print-directory gds
 	bash scripts/signoff.sh
 
 # Clock skew of each domain on the routed block, at the slow and the fast corner
-check-skew: $(BUILD)/finish/done
+check-skew: $(BUILD)/$(FINAL_STAGE)/done
 	SKEW_CORNER=slow $(LAYOUT) scripts/check_skew.tcl
 	SKEW_CORNER=fast $(LAYOUT) scripts/check_skew.tcl
 
+# Setup and hold at every endpoint of the routed block, read from its DEF, to compare a change
+# with its base
+.PHONY: endpoint-slack
+endpoint-slack: $(BUILD)/$(FINAL_STAGE)/done
+	$(LAYOUT) scripts/endpoint_slack.tcl > $(FINAL)/endpoint_slack.log 2>&1 || { tail -20 $(FINAL)/endpoint_slack.log; exit 1; }
+
 # Each memory's own clock gate: place, clock arrivals and gating check at SS and FF
 .PHONY: memory-gates
-memory-gates: $(BUILD)/finish/done
+memory-gates: $(BUILD)/$(FINAL_STAGE)/done
 	GATE_CORNER=slow $(LAYOUT) scripts/report_memory_gates.tcl
 	GATE_CORNER=fast $(LAYOUT) scripts/report_memory_gates.tcl
+
+# ID CHANGE, PATCHED COPY
+# The release's RTL and bench stay as they are, so that make rebuilds the base. The ID change is
+# applied to a copy of rtl/ and tb/ in $(ID_ECO)/source, made again whenever the content of the
+# patch, the description or a file of rtl/ or tb/ changes, and the copy's description names the
+# patched files.
+ID_ECO = $(BUILD)/id_eco
+ID_INPUTS = eco/id.patch $(DESIGN) $(shell find rtl tb -type f | sort)
+
+define id_description
+import json, sys
+design, source = sys.argv[1:3]
+d = json.load(open(design))
+def copied(path):
+    return "%s/%s" % (source, path) if path.split("/")[0] in ("rtl", "tb") else path
+for part in (d, d["bench"]):
+    for key in ("files", "inc"):
+        if key in part:
+            part[key] = [copied(path) for path in part[key]]
+print(json.dumps(d, indent=2))
+endef
+export id_description
+
+.PHONY: id-source
+id-source: $(ID_ECO)/design.json
+
+$(ID_ECO)/source.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ID_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ID_ECO)/design.json: $(ID_ECO)/source.sha256
+	rm -rf $(ID_ECO)/source $@
+	mkdir -p $(ID_ECO)/source
+	cp -r rtl tb $(ID_ECO)/source/
+	patch -d $(ID_ECO)/source -p1 --no-backup-if-mismatch --forward --fuzz=0 -i $(CURDIR)/eco/id.patch
+	python3 -c "$$id_description" $(DESIGN) $(ID_ECO)/source > $@.new
+	mv $@.new $@
+
+# ID CHANGE, METAL-ONLY
+# The patched RTL is synthesized in $(BUILD)/id_synth, as the reference of the changed block. The
+# change is a stage of its own on the base's routed block: the patch's gates are taken from
+# spares beside the register file, the nets outside the patch are held, only the patch's nets
+# are routed and spliced into the base's DEF, and the block is read back for the checks.
+ID_RTL = $(addprefix $(ID_ECO)/source/,$(RTL_FILES))
+ID_STEPS = { $(LAYOUT) flow/id_eco.tcl && $(LAYOUT) flow/id_eco_route.tcl \
+  && python3 flow/splice_nets.py $(ID_ECO)/patched.def $(ID_ECO)/scratch.def $(ID_ECO)/patch_nets.txt $(ID_ECO)/$(TOP).def \
+  && $(LAYOUT) flow/id_eco_finish.tcl; }
+$(BUILD)/id_synth/inputs.sha256: $(ID_ECO)/design.json
+$(eval $(call stage,id_synth,$(ID_ECO)/source.sha256 tools/synth.tcl $(COMMON) $(SDC),,BUILD=$(BUILD)/id_synth RTL_FILES="$(ID_RTL)" $(SYNTHESIS)))
+$(eval $(call stage,id_eco,flow/id_eco.tcl flow/id_eco_route.tcl flow/id_eco_finish.tcl flow/splice_nets.py $(COMMON) $(S)/place.tcl $(S)/id_eco.tcl constraints/func.sdc $(BUILD)/final/final.odb,finish,$(ID_STEPS)))
+
+.PHONY: id-gds id-eco id-equivalence
+id-gds: $(ID_ECO)/$(TOP).gds
+$(ID_ECO)/$(TOP).gds: $(BUILD)/id_eco/done
+	$(call stream,$(ID_ECO))
+
+id-eco: id-gds $(BUILD)/id_synth/done
+
+# The views and checks of the changed block, as make arguments
+ID_BLOCK = FINAL_STAGE=id_eco RULES_STAGE=id_eco FINAL=$(ID_ECO) HANDOFF=$(ID_ECO)/handoff \
+  HANDOFF_RUN=$(ID_ECO)/handoff_run CHECKS_DIR=$(ID_ECO)
+
+# Equivalence of the routed base with the RTL, and of the changed block with the patched RTL
+.PHONY: equivalence-routed
+equivalence-routed: $(BUILD)/finish/done
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DIR=$(BUILD)/eqcheck_routed EQUIVALENCE_DB=$(BUILD)/final/final.odb
+
+id-equivalence: $(BUILD)/id_eco/done $(ID_ECO)/design.json
+	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DIR=$(ID_ECO)/eqcheck EQUIVALENCE_DB=$(ID_ECO)/final.odb \
+	  EQUIVALENCE_RTL="$(ID_RTL)"

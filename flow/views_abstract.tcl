@@ -1,10 +1,10 @@
 source flow/settings/common.tcl
 source flow/settings/rules.tcl
 source flow/settings/views.tcl
-set out_dir $build/handoff
+set out_dir $handoff_dir
 file mkdir $out_dir
 
-read_db $build/final/final.odb
+read_db $final_dir/final.odb
 set tech [[ord::get_db] getTech]
 set block [ord::get_db_block]
 set die [$block getDieArea]

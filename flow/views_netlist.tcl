@@ -1,9 +1,9 @@
 source flow/settings/common.tcl
 source flow/settings/views.tcl
-set out_dir $build/handoff
+set out_dir $handoff_dir
 file mkdir $out_dir
 
-read_db $build/final/final.odb
+read_db $final_dir/final.odb
 set block [ord::get_db_block]
 
 # Physical-only cells: taps, fill and decap, which have no function
@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 write_verilog -remove_cells $physical $out_dir/$top.v
 write_verilog -include_pwr_gnd $out_dir/${top}_physical.v
 
-set report [open $build/handoff_run/netlist.rpt w]
+set report [open $handoff_run/netlist.rpt w]
 puts $report "instances [dict get $counts logic] logic [dict get $counts physical] physical"
 set supply 0
 foreach bterm [$block getBTerms] {

@@ -3,10 +3,10 @@ source flow/settings/views.tcl
 # One corner per session (VIEW_CORNER slow, typical or fast): with several corners loaded, every
 # model would take the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
-set out_dir $build/handoff
+set out_dir $handoff_dir
 file mkdir $out_dir
 
-read_db $build/final/final.odb
+read_db $final_dir/final.odb
 foreach lib [concat $libs($corner) $macro_libs] {
   read_liberty $lib
 }
@@ -14,7 +14,7 @@ foreach lib [concat $libs($corner) $macro_libs] {
 # The functional constraints without their input drivers, so that the clock port's driver is not
 # counted into every arc of the model
 set ::clock_tree_built 1
-read_sdc $build/handoff_run/model_sdc/func.sdc
+read_sdc $handoff_run/model_sdc/func.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
@@ -29,7 +29,7 @@ set liberty $out_dir/lib/${top}_$corner_tag($corner).lib
 file mkdir [file dirname $liberty]
 write_timing_model -library_name ${top}_$corner_tag($corner) -cell_name $top $liberty
 
-report_clock_latency > $build/handoff_run/latency_$corner_tag($corner).rpt
+report_clock_latency > $handoff_run/latency_$corner_tag($corner).rpt
 
 # SCAN ENABLE TREE
 # Earliest and latest arrival of scan_en at the scan enables of the flops and clock gates, from
@@ -37,7 +37,7 @@ report_clock_latency > $build/handoff_run/latency_$corner_tag($corner).rpt
 # scan_en at 0, so it is released here and given an input delay of 0.
 unset_case_analysis [get_ports scan_en]
 set_input_delay 0 -clock clk_core [get_ports scan_en]
-set report [open $build/handoff_run/scan_enable_$corner_tag($corner).rpt w]
+set report [open $handoff_run/scan_enable_$corner_tag($corner).rpt w]
 set unreached {}
 foreach {kind pattern} {flops SDF* "clock gates" ICG*} {
   set early {}

@@ -4,12 +4,12 @@ source flow/settings/views.tcl
 # as many instances as the routed block has (VIEW_NETLIST logical or physical, one per session).
 # The logical one also takes one corner's parasitics (VIEW_SPEF ss, tt or ff) and the
 # constraints of both modes. HANDOFF names another folder of views.
-set handoff [expr {[info exists ::env(HANDOFF)] ? $::env(HANDOFF) : "$build/handoff"}]
+set handoff [expr {[info exists ::env(HANDOFF)] ? $::env(HANDOFF) : "$handoff_dir"}]
 set kind $::env(VIEW_NETLIST)
 set netlist_file [dict get {logical "" physical _physical} $kind]
 set netlist_file $handoff/$top$netlist_file.v
 
-set file [open $build/handoff_run/netlist.rpt]
+set file [open $handoff_run/netlist.rpt]
 set text [read $file]
 close $file
 regexp {instances (\d+) logic (\d+) physical} $text -> logic physical

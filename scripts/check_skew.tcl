@@ -6,9 +6,9 @@ source flow/settings/views.tcl
 # PLANT_CLOCK_DELAY (ps) sets the delay of one leaf buffer of the core clock's tree, so that the
 # check is seen to fail.
 set corner $::env(SKEW_CORNER)
-set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/final/final.odb"}]
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$final_dir/final.odb"}]
 set skew_limit 80
-set out_dir $build/skew
+set out_dir $checks_dir/skew
 file mkdir $out_dir
 
 read_db $database

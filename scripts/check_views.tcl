@@ -2,8 +2,8 @@ source flow/settings/common.tcl
 source flow/settings/rules.tcl
 source flow/settings/views.tcl
 # HANDOFF names another folder of views, such as a copy with a planted fault.
-set handoff [expr {[info exists ::env(HANDOFF)] ? $::env(HANDOFF) : "$build/handoff"}]
-set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$build/handoff_run/check_views.rpt"}]
+set handoff [expr {[info exists ::env(HANDOFF)] ? $::env(HANDOFF) : "$handoff_dir"}]
+set report_file [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$handoff_run/check_views.rpt"}]
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
 set failures {}
@@ -71,7 +71,7 @@ set width [$master getWidth]
 set height [$master getHeight]
 
 # Size against the die of the routed block
-set def [open $build/final/$top.def]
+set def [open $final_dir/$top.def]
 set die ""
 while {[gets $def line] >= 0} {
   if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> x1 y1 x2 y2]} {

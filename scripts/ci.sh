@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Landing checks of both levels, baskunchak_fec (design.json) and its 18-iteration grade
 # baskunchak_fec_l18 (design_l18.json): code table, model, committed cases, sign-off function
-# group, four-state run, drain reads, the flow through global placement with its checks,
-# equivalence and the early sign-off.
+# group, the bench on the ID change's patched copy, four-state run, drain reads, the flow
+# through global placement with its checks, equivalence and the early sign-off.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -60,6 +60,13 @@ signoff_function() {
   signoff run signoff/$level.toml --only "$checks" --out "$out/signoff_function_$level"
 }
 
+# The ID change is a patch that make applies to a copy of the RTL and bench
+id_bench() {
+  local level=$1 design=$2
+  make --no-print-directory id-source DESIGN="$design" &&
+  signoff run signoff/$level-id.toml --only design,bench --out "$out/id_bench_$level"
+}
+
 # CODE AND MODEL
 step code_table python3 model/check_code.py
 step code_table_planted python3 model/check_code.py --self-test
@@ -71,8 +78,15 @@ step cases_planted cases_planted
 
 # FUNCTION
 # The two levels' sign-off function groups, mutants their longest part, run beside the rest.
-step signoff_function signoff_function baskunchak_fec lock,design,bench,coverage,mutants &
-step signoff_function_l18 signoff_function baskunchak_fec_l18 lock,design,bench,coverage,mutants &
+# Each is followed by its level's bench on the ID change's patched copy.
+{
+  step signoff_function signoff_function baskunchak_fec lock,design,bench,coverage,mutants
+  step id_bench id_bench baskunchak_fec design.json
+} &
+{
+  step signoff_function_l18 signoff_function baskunchak_fec_l18 lock,design,bench,coverage,mutants
+  step id_bench_l18 id_bench baskunchak_fec_l18 design_l18.json
+} &
 # The grade's flow through global placement, in its own build folder, runs beside them too.
 step flow_l18 make --no-print-directory ci-flow DESIGN=design_l18.json &
 step four_state bash tools/xcheck.sh
@@ -89,8 +103,8 @@ wait
 
 # A step that left no verdict failed.
 expected=(code_table code_table_planted model_self_check model_planted model_planted_bch cases_regenerated
-  cases_planted signoff_function signoff_function_l18 four_state four_state_l18 four_state_planted
-  drain_reads drain_reads_l18 drain_reads_planted flow flow_l18)
+  cases_planted signoff_function signoff_function_l18 id_bench id_bench_l18 four_state four_state_l18
+  four_state_planted drain_reads drain_reads_l18 drain_reads_planted flow flow_l18)
 passed=0
 failures=()
 for name in "${expected[@]}"; do

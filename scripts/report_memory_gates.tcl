@@ -5,10 +5,10 @@ source flow/settings/views.tcl
 # the clock arrival at the gate and at the pin, and the slack of the gating check on its enable
 # in the functional mode.
 set corner $::env(GATE_CORNER)
-set out_dir $build/skew
+set out_dir $checks_dir/skew
 file mkdir $out_dir
 
-read_db $build/final/final.odb
+read_db $final_dir/final.odb
 foreach lib [concat $libs($corner) $macro_libs] {
   read_liberty $lib
 }

@@ -15,6 +15,21 @@ build=${BUILD:-build${grade:+/$grade}}
 top=baskunchak_fec
 export DESIGN=$design BUILD=$build
 out=$build/signoff_checks
+
+# CHANGE=id signs off the metal-only ID change instead of the base: its own configuration, its
+# routed block in build/id_eco, and the patched copy's description for the RTL runs.
+change=${CHANGE:-}
+config=signoff/$level${change:+-$change}.toml
+final=$build/final
+checks=$build
+block=()
+if [ -n "$change" ]; then
+  final=$build/${change}_eco
+  checks=$final
+  block=(FINAL_STAGE=${change}_eco RULES_STAGE=${change}_eco FINAL=$final HANDOFF=$final/handoff
+         HANDOFF_RUN=$final/handoff_run CHECKS_DIR=$final)
+  out=$final/signoff_checks
+fi
 mkdir -p "$out"
 passed=()
 failed=()
@@ -43,7 +58,7 @@ whole_signoff() {
     echo "the sign-off configuration of $level reads $expected/, not $build"
     return 1
   fi
-  signoff run signoff/$level.toml ${SIGNOFF_ARGS:-} > "$out/signoff_run.txt" 2>&1
+  signoff run $config ${SIGNOFF_ARGS:-} > "$out/signoff_run.txt" 2>&1
   local status=$?
   cat "$out/signoff_run.txt"
   # Only SIGNOFF PASS signs off; OPEN also exits 0.
@@ -51,11 +66,26 @@ whole_signoff() {
 }
 
 routed_floorplan() {
-  CHECK_DB=$build/final/final.odb make --no-print-directory check-floorplan
+  CHECK_DB=$final/final.odb make --no-print-directory check-floorplan
 }
 
 routed_utilization() {
-  CHECK_DB=$build/final/final.odb CHECK_FINAL=1 make --no-print-directory check-utilization
+  CHECK_DB=$final/final.odb CHECK_FINAL=1 make --no-print-directory check-utilization
+}
+
+# Setup and hold at every endpoint of the base's and the changed block, both read from their DEF;
+# only the patch's paths may move by more than a picosecond in hold, and neither worst slack may
+CHANGE_TOLERANCE_PS=1.0
+change_slack() {
+  make --no-print-directory endpoint-slack &&
+  make --no-print-directory endpoint-slack "${block[@]}" &&
+  python3 scripts/compare_slack.py "$build/final/endpoint_slack.txt" "$final/endpoint_slack.txt" \
+    $CHANGE_TOLERANCE_PS "$final/patch_paths.txt"
+}
+
+# The RTL runs of a change take the patched copy
+patched() {
+  DESIGN=$final/design.json BUILD=$final "$@"
 }
 
 # Utilization and SLVT share after every stage from placement on, as the check prints them; only
@@ -70,21 +100,30 @@ utilization_by_stage() {
 }
 
 # VIEWS AND OWN CHECKS
-step views make --no-print-directory views
-step abstract make --no-print-directory check-abstract
+step views make --no-print-directory views "${block[@]}"
+step abstract make --no-print-directory check-abstract "${block[@]}"
 if [ -n "$grade" ]; then
-  step pin_order python3 scripts/check_pin_order.py scripts/abstract_release_1.0.txt "$build/handoff/$top.lef"
+  step pin_order python3 scripts/check_pin_order.py scripts/abstract_release_1.0.txt "$checks/handoff/$top.lef"
 fi
-step scan_shift bash tools/scan_shift.sh --netlist "$build/final/$top.v"
-step four_state bash tools/xcheck.sh
-step rule_reports make --no-print-directory rule-reports
-step floorplan_placed make --no-print-directory check-floorplan
+step scan_shift env BUILD=$checks bash tools/scan_shift.sh --netlist "$final/$top.v"
+step rule_reports make --no-print-directory rule-reports "${block[@]}"
 step floorplan_routed routed_floorplan
-step utilization_placed make --no-print-directory check-utilization
 step utilization_routed routed_utilization
-step utilization_by_stage utilization_by_stage
-step clock_skew make --no-print-directory check-skew
-step memory_gates make --no-print-directory memory-gates
+step clock_skew make --no-print-directory check-skew "${block[@]}"
+step memory_gates make --no-print-directory memory-gates "${block[@]}"
+if [ -n "$change" ]; then
+  step held_m1 "${PYTHON_EXE:-python3}" scripts/check_layer_xor.py "$build/final/$top.gds" "$final/$top.gds" 19/0
+  step endpoint_slack change_slack
+  step four_state patched bash tools/xcheck.sh
+  step drain_reads patched bash tools/drain_reads.sh
+  step equivalence make --no-print-directory ${change}-equivalence
+else
+  step four_state bash tools/xcheck.sh
+  step floorplan_placed make --no-print-directory check-floorplan
+  step utilization_placed make --no-print-directory check-utilization
+  step utilization_by_stage utilization_by_stage
+  step equivalence make --no-print-directory equivalence-routed
+fi
 
 # SIGN-OFF
 step signoff whole_signoff
