@@ -71,7 +71,7 @@ describe '"\n".join(d["files"])' |
 ls tb/models/*.sv >> "$list"
 echo "-v $cell_models" >> "$list"
 describe '"\n".join(d["bench"]["files"])' |
-  sed 's#^tb/baskunchak_fec_tb.sv$#tb/frame_store_probe.sv\n&#' >> "$list"
+  sed 's#^\(.*/\)\{0,1\}tb/baskunchak_fec_tb.sv$#tb/frame_store_probe.sv\n&#' >> "$list"
 grep -qx tb/frame_store_probe.sv "$list" || { echo "drain_reads: FAIL, the bench's file list has no tb/baskunchak_fec_tb.sv"; exit 1; }
 while read -r file; do
   file="${file#-v }"
