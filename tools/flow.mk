@@ -17,6 +17,7 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 EQUIVALENCE_DIR ?= $(BUILD)/eqcheck
 EQUIVALENCE_DB ?= $(BUILD)/global_place/global_place.odb
 EQUIVALENCE_RTL ?= $(RTL_FILES)
+EQUIVALENCE_HINTS ?= $(BUILD)/synth/stages
 MACRO_LIBS = $(addprefix $(PLATFORM)/lib/NLDM/,fakeram7_64x256.lib fakeram_256x128.lib fakeram7_256x32.lib)
 SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(PLATFORM)/lib/NLDM/asap7sc7p5t_,\
   AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
@@ -30,7 +31,7 @@ define equivalence
 	  -o $(EQUIVALENCE_DIR)/in/reference.v $(EQUIVALENCE_RTL) > $(EQUIVALENCE_DIR)/reference.log 2>&1
 	EQUIVALENCE_DB=$(EQUIVALENCE_DB) EQUIVALENCE_NETLIST=$(EQUIVALENCE_DIR)/in/netlist.v \
 	  $(LAYOUT) tools/netlist_without_scan_out.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1
-	cp -r $(BUILD)/synth/stages $(EQUIVALENCE_DIR)/in/stages
+	cp -r $(EQUIVALENCE_HINTS) $(EQUIVALENCE_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
