@@ -306,4 +306,4 @@ equivalence-routed: $(BUILD)/finish/done
 
 id-equivalence: $(BUILD)/id_eco/done $(ID_ECO)/design.json
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DIR=$(ID_ECO)/eqcheck EQUIVALENCE_DB=$(ID_ECO)/final.odb \
-	  EQUIVALENCE_RTL="$(ID_RTL)"
+	  EQUIVALENCE_RTL="$(ID_RTL)" EQUIVALENCE_HINTS=$(BUILD)/id_synth/synth/stages
