@@ -215,3 +215,83 @@ specification, flow and testbench.
      - fails as expected on the set built with ``--without-heavy`` (both runs, 11 iterations,
        4,012 cycles), and passes on the grade's set, which it builds identical to
        ``tests/cases/l18`` (run outside CI)
+
+Release 1.3 review: spare cells and the metal-only change
+---------------------------------------------------------
+
+Rows E1 to E5 come from a reading of the release 1.3 plan (spare cells in the base layers,
+then the ``ID`` change as a metal-only ECO) against the requirements, the released flow, our
+own checks and testbench, and the sign-off command's notes on ECOs, with nothing run. Where
+the status says "to be run", the covering run has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 30 18 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - The scan swap turns every flop of the block into a scan flop, and repair leaves scan cells
+       alone. Spare flops taken from the cells that the flow already uses would be scan flops
+       outside the chains. The floorplan check would then count N chained flops against N + 94
+       scan flops, the chain tracer would stop at a tied scan input, and spares created before
+       stitching would stop the stitcher, since they have no clock.
+     - high
+     - Spare flops are plain non-scan flops. The spares are created after the first global
+       placement and the chain stitching, before the clock tree is built.
+     - the floorplan check on the base's final database (chained flops equal to scan flops) and
+       the scan shift run, at both levels
+     - passes at both levels, 8,444 and 8,596 flops in the chains (run 13)
+   * - E2
+     - The ECO's reroute reaches beyond the patch. The router moves neighbouring nets and clock
+       trunks whether or not they are FIXED or ``dont_touch``, and an access-point stop rips up
+       untouched nets. Hold at FF has +8.0 ps of slack (+6.5 ps in the grade), so a trunk moved
+       by a few picoseconds at one leaf fails hold, and a metal-only change cannot add delay
+       cells to repair it. The frozen layers (M1, M8, M9) and the change goals do not bound it.
+     - high
+     - Every net outside the patch keeps its wires exactly. They are held as special wiring
+       while the patch's nets are routed, and spliced back afterwards. A goal holds
+       ``nets_rerouted`` to the patch's own net count.
+     - the ECO sign-off's ``nets_rerouted`` against the patch's net list, hold at FF within
+       1 ps of the base, the clock trunk report at zero and the skew check unchanged
+     - to be run
+   * - E3
+     - An ECO configuration under its own name might not take its level's locked limits, so the
+       lock check would fail. The project's own goals (power at most 48 mW), which live only in
+       the level configurations, would be lost.
+     - low
+     - Each ECO configuration includes its level's locked limits and the part of the level
+       configuration that carries the project's goals. Their record rows are new.
+     - the lock check on both ECO configurations, ``power_mw`` among their goals, and their
+       rows written by ``--record``
+     - lock check passes on both ECO configurations (``--only lock``); goals and record to be
+       run
+   * - E4
+     - The sign-off's DRC judges a fifth of the 10 um windows (103 of 513, 108 of 540 in the
+       grade). A patch over four windows beside the register file is judged in full in one run
+       with a probability of about 0.2%, and missed entirely with 41%, so a sign-off pass says
+       little about the only masks that change.
+     - medium
+     - Further DRC draws are made until every window that a rerouted net crosses has been
+       judged.
+     - the window count script, with every window crossed by a rerouted net judged and no
+       marker in them
+     - to be run
+   * - E5
+     - The rule reports read the timing-repair stage's database (``build/eco``), the views, skew
+       and memory gate checks read ``final``, and the scan shift run reads the final netlist.
+       Every check of ours on the ECO'd block would judge the base, the hand-off views would
+       carry ``ID`` 0xbfec0001, and a new stage written to ``build/eco`` would overwrite the
+       database that the rule reports read.
+     - medium
+     - The metal-only change is a stage of its own with its own build folder (``id_eco``).
+       Every view and check of ours takes its database or netlist as a variable, the hand-off
+       comes from the ECO'd block, and the SHA-256 of the rebuilt base DEF is recorded beside
+       the ECO's start.
+     - the ECO run's logs, which must name only the new stage's files, and a gate-level bench
+       run of the hand-off netlist, which must read the new ``ID``
+     - to be run

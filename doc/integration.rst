@@ -623,6 +623,87 @@ typical views, derated by 10% at SS and FF, and are estimates there:
 The models' port arcs start and end at flops and pass through no memory. The merged GDS has no
 layout for the memories (see `Hand-off views`_).
 
+Spare cells
+-----------
+
+From release 1.3 the base layers of both levels carry spare cells, so that a logic fix after
+tape-out is a change of the metal and via masks only. Their mix, connection and placement are
+in :doc:`plan_floorplan`, Spare cells. Every input of a spare is tied low and every output is
+open. The spares change no port, pin or timing arc. The routed block's netlist includes them,
+so the chip's netlist checks should expect cells with open outputs by the names below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - ``baskunchak_fec``
+     - ``baskunchak_fec_l18``
+   * - clusters
+     - 110, of which 98 on a 19 um grid
+     - 120, of which 108 on the grid
+   * - ``INVx1``, ``NAND2x1``, ``NOR2x1``
+     - 220 each
+     - 240 each
+   * - ``BUFx2``, ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``,
+       ``XOR2x1``, ``XNOR2x1``, ``DFFHQNx1``
+     - 110 each
+     - 120 each
+   * - ``TIELOx1``, holding the inputs
+     - 550
+     - 600
+
+The other 12 clusters of each level stand in pairs at the register file, the ring node, the
+engine control, the store control, the analyzer and the BCH solver. On the routed blocks of the
+release 1.3 base build, 95% of the logic cells lie within 11.43 um of a spare of each kind
+(11.20 um at the grade). The largest distance is 21.15 um (18.11 um at the grade), for a few
+port buffers and clock gates at the core's edge and beside the memories.
+
+- A spare is named ``spare_NNN_KIND_I``, with ``NNN`` its cluster, ``KIND`` its cell without the
+  threshold suffix and ``I`` its index in the cluster (``spare_012_NAND2x1_1``).
+- A tie cell is named ``spare_NNN_tie_I``, and the net that it drives ``spare_NNN_tie_I_low``.
+  A Verilog netlist holds cells and nets in one scope, so the two names must differ.
+- The grid's clusters are numbered first, in columns from west to east and from south to north
+  within a column (000 to 097, and 000 to 107 at the grade). The pairs at the control units
+  follow in the order above.
+
+A later metal-only change uses the spares as follows:
+
+- The changed logic is mapped onto spares near it. No instance is added, removed, moved,
+  resized or flipped.
+- Each input of a spare that the change uses is taken off its tie net and joined to the
+  patch's net. Its output drives a new net.
+- Only the patch's nets are routed again, on M2 to M7 and off the reserved tracks. Every other
+  net keeps its wires exactly, and M1, M8 and M9 do not change.
+- A change that uses a spare flop must join its clock pin to a leaf net of a clock tree, which
+  makes that net a patch net.
+
+The first metal-only change on this base is the ``ID`` change of release 1.3 (layout revision
+2). ``ID`` reads 0xbfec0102 at ``baskunchak_fec`` and 0xbfec0202 at the grade, against
+0xbfec0001 on the base of both (doc/interface.rst, ID fields). It takes 13 spares beside the
+register file at each level, and 35 nets change their connections and wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - spares
+   * - address zero detect, from the complements of the eight address flops
+     - 4 ``NAND2x1``, 2 ``NOR2x1``, 1 ``AND2x2``
+   * - a response without refusal (``access`` is RESPOND, ``refused`` is low)
+     - 1 ``NAND2x1``, 1 ``NOR2x1``
+   * - read of ``ID``
+     - 1 ``AND2x2``
+   * - changed read data bits: 0, 1 and 8 (9 at the grade), each D input through an XOR
+     - 3 ``XOR2x1``
+
+The 35 nets are the 13 spares' outputs, the eight address nets, the access and refusal nets
+and the three former D nets that gain a spare input, and the tie nets that give the used
+inputs up (eight at ``baskunchak_fec``). Their list and the cells' places are in
+``build/id_eco/patch_nets.txt`` and ``patch_cells.rpt``, written by the stage. No cell moved
+and every other net keeps its wires, so the clock trees, the port timing and the abstract are
+those of the base. The changed block's views come from ``make views`` with the change's
+folders (``ID_BLOCK`` in the Makefile), which ``make signoff`` builds.
+
 18-iteration grade
 ------------------
 

@@ -309,8 +309,8 @@ Registers
    * - 0x00
      - ``ID``
      - R
-     - 0xbfec0001
-     - block identifier
+     - \-
+     - family, grade and layout revision (`ID fields`_)
    * - 0x01
      - ``CONTROL``
      - RW
@@ -382,6 +382,47 @@ the others those of ``baskunchak_fec`` (``COLS_PER_CYCLE = 1``). ``HIST_INDEX`` 
 A write to a read-only register, an access to an unlisted address, and a histogram access
 before the sweep is done get an error response and change nothing. A write response returns
 the value that the register holds after the write.
+
+ID fields
+~~~~~~~~~
+
+``ID`` is a constant that tells software which block and which layout it is talking to. The
+layout revision is raised by every metal-only change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:16
+     - family
+     - 0xbfec
+   * - 15:8
+     - grade
+     - 0x00 not marked, 0x01 ``baskunchak_fec``, 0x02 ``baskunchak_fec_l18``
+   * - 7:0
+     - layout revision
+     - 1 for the base layout
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout revision
+     - change
+     - ``baskunchak_fec``
+     - ``baskunchak_fec_l18``
+   * - 1
+     - release 1.3's base layout, and every earlier release
+     - 0xbfec0001
+     - 0xbfec0001
+   * - 2
+     - ``ID`` change, metal only
+     - 0xbfec0102
+     - 0xbfec0202
+
+At layout revision 1 the grade is not marked, so software tells the levels apart only by the
+reset value of ``CONTROL`` (8 or 18), before it writes ``CONTROL``.
 
 Requests that meet
 ------------------

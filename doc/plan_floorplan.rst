@@ -380,7 +380,202 @@ the core period outside the block (2 ns in the shift mode, 235 ps at the functio
 the flow) and a minimum of 0, so that its tree gets setup and hold repair with the functional
 paths and the sign-off times it at the shift clock. Its paths to the lane and ring flops are
 crossings, under the bound of one core period of the mode. The tree's latency at SS and FF and
-what the tester must allow for are in :doc:`integration`.
+what the tester must allow for are in :doc:`integration`, Scan.
+
+Spare cells
+-----------
+
+From release 1.3 both levels carry spare cells in their base layers, so that a logic fix found
+after tape-out needs new metal and via masks only. The flow adds them in the place stage
+(``flow/spares.tcl``, settings in ``flow/settings/spares.tcl``), after the first global
+placement and the chain stitching and before the clock tree, so the synthesized netlist and the
+chains stay as they are.
+
+Spares come in clusters of 16 cells and their five ties. The mix is chosen for fixes in the
+block's control and datapath logic: inverters and NAND, NOR, AOI and OAI gates for a changed
+condition or decode, XOR and XNOR for a compare or parity bit, and AND, OR and a buffer for the
+rest. All are cells that synthesis and repair already use. The gates and the flop are RVT and
+the ties LVT, and none is SLVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+   * - ``INVx1``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - ``BUFx2``, ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``,
+       ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+   * - ``DFFHQNx1``, without scan
+     - 1
+   * - ``TIELOx1``, holding the inputs
+     - 5
+
+The spare flop has no scan input. The scan checks count every scan flop as a chain member, and
+a spare scan flop would stand outside every chain with its scan input tied. The spares are added
+after the scan swap, so the swap does not reach it.
+
+- Every input is tied low by a tie cell of its own cluster, with at most eight inputs to a
+  tie. Outputs are left open.
+- The gates, the ties and the tie nets are ``dont_touch``, so repair, buffering and fill leave
+  them.
+- The flop is left free, because the tree builder stops on a ``dont_touch`` flop. Its clock
+  and data pins are on a tie net, so no clock tree reaches it.
+- Spares are in no scan chain and no clock tree.
+- The padding rule applies to spares as to any other cell. ``AOI22x1``, ``OAI22x1`` and the flop
+  get one site on each side.
+- Spares are placed, not fixed. Legalization in the later stages moved 37 spare and tie cells
+  along their rows, by at most 0.43 um (47 by at most 0.38 um at the grade).
+
+The clusters are placed as follows:
+
+- On a grid of 19 um, starting 9.5 um in from the core's lower left corner.
+- A grid point within 2.5 um of a memory or of the core's edge moves to the nearest point
+  clear of both, searched in 1 um steps up to 4 um (a quarter pitch in whole um) in x and y.
+  A point deeper inside a memory, with no such point in reach, is dropped. The row of points
+  above the south bank moves 2 um north, off the memories' top edge, at both levels.
+- Two more at the mean place of the flops of each control unit: the register file, the ring
+  node, the engine control, the store control, the analyzer and the BCH solver. They lie 4.75 um
+  above and below that place, moved clear of the memories where needed.
+- A cluster's cells lie in one row of about 7.7 um from 2.4 um west of its point, each tie
+  ahead of the cells that it holds. The flop, XOR and XNOR stand at the row's east end, about
+  4.7 um east of the point.
+
+The flow's spare report (``build/place/spares.rpt``) gives the counts and the area. The share is
+taken against the standard cells of the place stage when the spares are added, before port
+buffers, repair and the tree, so on the routed block it is a little lower.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - ``baskunchak_fec``
+     - ``baskunchak_fec_l18``
+   * - grid points kept, of 140
+     - 98
+     - 108
+   * - clusters
+     - 110
+     - 120
+   * - spare cells
+     - 1,760
+     - 1,920
+   * - tie cells
+     - 550
+     - 600
+   * - area of spares and ties
+     - 227.0 um2
+     - 248.0 um2
+   * - share of the standard-cell area
+     - 2.84% of 8,024.6 um2
+     - 2.69% of 9,224.1 um2
+
+At ``baskunchak_fec`` the north bank starts at y = 139.2 um, so the grid row at 144.4 um lies
+5.2 um inside it and is dropped outside the channels. At the grade the bank starts at 144.3 um,
+and the same points move about 3 um off its edge.
+
+``scripts/spare_distance.py`` reads the components of a placed or routed DEF. For each spare
+kind it takes the Euclidean distance from the centre of every logic cell (every standard cell
+but spares, their ties, fill, decap and taps) to the centre of the nearest spare of that kind.
+It fails when any kind's largest distance exceeds its bound, 13.5 um by default, since no point
+is more than 19/√2 = 13.4 um from a point of a 19 um grid. The figures below are from the placed
+and the final routed DEF of each level in the release 1.3 base build, in um, each the range over
+the 13 kinds. On every DEF the largest distance and the most cells beyond 13.5 um are those to
+a spare flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEF
+     - logic cells
+     - largest
+     - 95th percentile
+     - cells beyond 13.5 um
+   * - ``baskunchak_fec``, placed
+     - 54,938
+     - 15.31 to 21.15
+     - 11.19 to 11.44
+     - 59 to 263
+   * - ``baskunchak_fec``, routed
+     - 56,571
+     - 15.31 to 21.15
+     - 11.18 to 11.43
+     - 64 to 279
+   * - ``baskunchak_fec_l18``, placed
+     - 63,809
+     - 14.07 to 17.56
+     - 10.90 to 11.20
+     - 11 to 81
+   * - ``baskunchak_fec_l18``, routed
+     - 64,862
+     - 14.07 to 18.11
+     - 10.92 to 11.20
+     - 12 to 82
+
+The script fails at its default bound on all four DEFs. The cells beyond it, at most 0.5% of
+the logic cells, lie nearly all beside the memories and along the core's edge. The figures
+below are for the spare flop on the routed DEFs:
+
+- At ``baskunchak_fec`` the farthest are port and load buffers at the core's south edge beside
+  the east side of ``g_macro[7]`` (x = 187 to 190 um), up to 21.15 um from a spare flop. The
+  grid points at x = 182.5 um lie 2.5 um inside that memory and are dropped, so this strip is
+  reached from the column at 201.5 um.
+- Also at ``baskunchak_fec``, the logic along the south side of the north bank and at the south
+  ends of its channels (y = 133 to 142 um) is up to 16.9 um from a spare flop, since the grid
+  row there is dropped. Of the 279 cells beyond 13.5 um, 204 lie within 10 um of a memory.
+- The clock gates of ``g_macro[4]`` and ``g_macro[0]``, at the core's south and north edges
+  beside those memories, are up to 18.55 um from a spare flop (18.11 um at the grade, the
+  grade's farthest cell).
+- The lane input's port buffers along the west edge (x = 2.2 um, y = 59 to 80 um) are up to
+  16.7 um from a spare flop (16.9 um at the grade), since the flops of the column at 11.5 um
+  stand 4.7 um east of it. At the grade they are 65 of the 82 cells beyond 13.5 um, and only 9
+  of the 82 lie within 10 um of a memory.
+
+The script was seen to fail on a copy of the placed DEF of ``baskunchak_fec`` with four
+neighbouring clusters removed (28.81 um against a bound of 22 um, which the unchanged DEF
+passes with 21.15 um). It also stops on a copy without spares, on one with a location that
+does not parse and on one with an unplaced cell.
+
+Metal-only changes
+------------------
+
+A metal-only change is the stage ``id_eco`` of the flow (``flow/id_eco.tcl``,
+``flow/id_eco_route.tcl``, ``flow/splice_nets.py`` and ``flow/id_eco_finish.tcl``, settings in
+``flow/settings/id_eco.tcl``), with its own folder ``build/id_eco`` beside the base's stages, so
+that it never writes a database that a check of the base reads. It starts from the base's routed
+block (``build/final``) and takes these steps:
+
+- The patch's gates are wired from the free spares nearest to the read data flops. Each used
+  input leaves its tie net and joins the patch's net, each output drives a new net, and each
+  changed bit's D input takes the output of its XOR. No cell is added, removed, moved, resized or
+  flipped. The nets whose connections change are the patch's nets (``patch_nets.txt``).
+- In a scratch session read from the patched DEF, every net outside the patch becomes special
+  wiring with exactly its routed shapes, so that the router treats it as fixed metal. The
+  router otherwise moves neighbours and clock trunks, which neither FIXED wiring nor
+  ``dont_touch`` prevents.
+- The patch's nets lose their wires and are routed alone on M2 to M7, with three times the
+  layers' spacing from every other shape. At the minimum spacing, a first trial added 0.7 fF of
+  coupling to a clock trunk and moved the arrival at its registers by half a picosecond. The
+  reserved tracks stay blocked, since the DEF carries their obstructions.
+- Only the patch's nets are taken from the scratch session: their entries replace the patched
+  DEF's, and the spacing rule is dropped, since their wires are legal under the default rules.
+  Every other line of the DEF is the base's.
+- The spliced DEF is read back, written as the block's database and netlist and timed at the
+  slow and fast corners; the GDS is streamed from it as for the base.
+
+The views, the rule reports, the skew and memory gate checks, the scan shift run and the
+sign-off read the changed block through make variables (``ID_BLOCK`` in the Makefile), and the
+RTL runs take the patched copy's description. Two checks are the change's own:
+
+- ``scripts/check_layer_xor.py`` holds the M1 mask. The sign-off's frozen check counts each
+  VIA12 that a patch net gains or loses as a change of M1, although its M1 pad lies on the cell
+  pin, and every pin of the kit's cells is on M1, so that item stays open with this check in
+  its place. The XOR of M1 between the base's GDS and the changed one must be empty.
+- ``scripts/compare_slack.py`` compares setup and hold at every endpoint of the two blocks,
+  both read from their DEF (``scripts/endpoint_slack.tcl``). It sets apart the pins on paths
+  through the patch's nets and fails if the worst setup or hold slack moves by more than 1 ps, or
+  the hold slack of any other endpoint does, since a metal-only change cannot mend hold.
 
 Margins
 -------

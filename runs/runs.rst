@@ -240,3 +240,13 @@ figure was not measured. The record of each run is the file named in the first c
      - 0
      - \-
      - \-
+   * - :doc:`13_spare_base`
+     - release 1.3 base with spares, both levels (330ca50)
+     - make signoff-level (base) in clean clones: SIGNOFF PASS at both levels
+     - +0.179, +0.166
+     - 0
+     - +0.0076, +0.0069
+     - 0
+     - 0
+     - 50,309, 58,449
+     - 8,303, 9,504
