@@ -307,3 +307,8 @@ equivalence-routed: $(BUILD)/finish/done
 id-equivalence: $(BUILD)/id_eco/done $(ID_ECO)/design.json
 	$(MAKE) --no-print-directory equivalence EQUIVALENCE_DIR=$(ID_ECO)/eqcheck EQUIVALENCE_DB=$(ID_ECO)/final.odb \
 	  EQUIVALENCE_RTL="$(ID_RTL)" EQUIVALENCE_HINTS=$(BUILD)/id_synth/synth/stages
+
+# The changed block's hand-off views and their checks, in build/id_eco/handoff
+.PHONY: id-views
+id-views:
+	$(MAKE) --no-print-directory views check-abstract $(ID_BLOCK)
