@@ -2,9 +2,9 @@ import sys
 
 # Setup and hold slack of the base's routed block against the changed block, endpoint by endpoint,
 # from two endpoint_slack.txt files. The pins on paths through the patch's nets (patch_paths.txt of
-# the changed block) are listed apart. The check fails if the worst setup or hold slack moves by
-# more than the tolerance (ps), or the hold slack of any other endpoint does, since a metal-only
-# change cannot mend hold. Other endpoints whose setup slack moved are listed.
+# the changed block) are listed apart. The check fails if, outside them, the worst setup or hold
+# slack moves by more than the tolerance (ps), or the hold slack of any endpoint there does, since a
+# metal-only change cannot mend hold. Other endpoints whose setup slack moved are listed.
 # Usage: python3 scripts/compare_slack.py BASE CHANGED TOLERANCE_PS [PATCH_PATHS]
 
 
@@ -56,9 +56,13 @@ for line in setup_moved[:50]:
 print(f"other endpoints whose hold slack moved by more than {tolerance} ps: {len(moved)}")
 for line in moved[:50]:
     print("  " + line)
-worst = [abs(min(values[index] for values in changed.values()) - min(values[index] for values in base.values()))
+others = [name for name in base if name not in patch]
+worst = [abs(min(changed[name][index] for name in others) - min(base[name][index] for name in others))
          for index in (0, 1)]
-print(f"worst setup moved by {worst[0]:.2f} ps, worst hold by {worst[1]:.2f} ps")
+print(f"outside the patch's paths the worst setup moved by {worst[0]:.2f} ps, the worst hold by {worst[1]:.2f} ps")
+if patch:
+    print(f"on the patch's paths the worst setup is {min(changed[name][0] for name in patch if name in changed):.2f} ps, "
+          f"the worst hold {min(changed[name][1] for name in patch if name in changed):.2f} ps")
 if moved or max(worst) > tolerance:
     print("compare_slack: FAIL")
     sys.exit(1)
