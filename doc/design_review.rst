@@ -258,7 +258,9 @@ the status says "to be run", the covering run has not been made yet.
        ``nets_rerouted`` to the patch's own net count.
      - the ECO sign-off's ``nets_rerouted`` against the patch's net list, hold at FF within
        1 ps of the base, the clock trunk report at zero and the skew check unchanged
-     - to be run
+     - ``nets_rerouted`` 35, the patch's count, at both levels; hold at FF +0.009 ps at most;
+       no hold outside the patch's paths moved by 1 ps; trunk report 0; skew 29.5 against
+       29.9 ps (run 14)
    * - E3
      - An ECO configuration under its own name might not take its level's locked limits, so the
        lock check would fail. The project's own goals (power at most 48 mW), which live only in
@@ -268,8 +270,8 @@ the status says "to be run", the covering run has not been made yet.
        configuration that carries the project's goals. Their record rows are new.
      - the lock check on both ECO configurations, ``power_mw`` among their goals, and their
        rows written by ``--record``
-     - lock check passes on both ECO configurations (``--only lock``); goals and record to be
-       run
+     - lock and goals pass on both ECO configurations, power 39.2 and 38.9 mW, rows written
+       (run 14)
    * - E4
      - The sign-off's DRC judges a fifth of the 10 um windows (103 of 513, 108 of 540 in the
        grade). A patch over four windows beside the register file is judged in full in one run
@@ -280,7 +282,7 @@ the status says "to be run", the covering run has not been made yet.
        judged.
      - the window count script, with every window crossed by a rerouted net judged and no
        marker in them
-     - to be run
+     - open: 9 of 12 and 7 of 14 windows judged, no marker (run 14, ``signoff/pending``)
    * - E5
      - The rule reports read the timing-repair stage's database (``build/eco``), the views, skew
        and memory gate checks read ``final``, and the scan shift run reads the final netlist.
@@ -294,4 +296,5 @@ the status says "to be run", the covering run has not been made yet.
        the ECO's start.
      - the ECO run's logs, which must name only the new stage's files, and a gate-level bench
        run of the hand-off netlist, which must read the new ``ID``
-     - to be run
+     - the stage writes only ``build/id_eco``; the views, rule reports and checks read it; the
+       sign-off's gate-level runs of the changed netlist pass with the new ``ID`` (run 14)

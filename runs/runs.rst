@@ -250,3 +250,13 @@ figure was not measured. The record of each run is the file named in the first c
      - 0
      - 50,309, 58,449
      - 8,303, 9,504
+   * - :doc:`14_id_change`
+     - ID change on the spare base, both levels (5b73df9)
+     - make signoff in clean clones: SIGNOFF OPEN at both levels (frozen M1, tool row), every own check passing
+     - +0.179, +0.164
+     - 0
+     - +0.0076, +0.0069
+     - 0
+     - 0
+     - 50,429, 58,424
+     - 8,303, 9,504

@@ -14,61 +14,61 @@ allows 18, for the test module's long-reach grade. The design description (`desi
 
 <img src="doc/layout.png" alt="routed layout" width="400"> <img src="doc/layout_l18.png" alt="routed layout of the 18-iteration grade" width="411">
 
-The pictures are the routed blocks of run 10, which is release 1.1's, and of run 11, the
-18-iteration grade's (`make picture`, `make picture DESIGN=design_l18.json`), with the supply
-straps left out. The ten memories are the light green blocks.
+The pictures are the routed blocks of release 1.3, the ID change on the spare base of each level
+(run 14; `make picture FINAL=build/id_eco FINAL_STAGE=id_eco`, with `DESIGN=design_l18.json` and
+`build/l18/id_eco` for the grade), with the supply straps left out. The ten memories are the
+light green blocks.
 
 ## Status
 
-**Both levels signed off.** `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-commit `6133021` rebuilt both levels and gave `SIGNOFF PASS` at each, with every own check
-passing and every recorded figure equal to that of runs 10 and 11 (runs/12_release_1_2.rst).
-The 18-iteration grade first signed off in run 11 ([its section](#18-iteration-grade)).
-`baskunchak_fec` is that of release 1.1: its synthesized netlist and routed DEF rebuild byte
-for byte. Both levels are released in release 1.2 (commit `3ea4ba8`). `signoff/pending` is
-empty.
+**Release 1.3 is not signed off: one item of the sign-off stays open at each level, a fault of
+the command.** `make signoff SIGNOFF_ARGS=--record`, run for each level in a fresh clone of commit
+`5b73df9`, rebuilt the spare base, made the metal-only `ID` change on it and gave `SIGNOFF OPEN`
+for both changed blocks: 28 checks pass, and the frozen check's M1 item is open. That item counts
+each V1 cut on a spare's M1 pin as a change of M1, while the M1 mask is unchanged and every pin of
+the kit's cells is on M1; it stands in `signoff/pending` with the project's M1 XOR check in its
+place, which passes (runs/14_id_change.rst). Every own check passes on the changed blocks. The
+DRC windows that the change's nets cross are judged in part (9 of 12 and 7 of 14, no marker),
+which `signoff/pending` lists too.
 
-For `baskunchak_fec`, a whole sign-off from a clean checkout of commit `14a5c06` (run 10) gave
-`SIGNOFF PASS` (28 checks pass, the rest not applicable), and all of the project's own checks
-passed on the same build. The outline and the pins are frozen
-(doc/plan.rst, RTL freeze), the die area stands in the locked limits as a goal, and the abstract
-is checked against release 1.0's. The RTL changes since the freeze are listed there with their
-reasons.
+The bases, release 1.2's blocks with spare cells, gave `SIGNOFF PASS` at both levels with every
+own check passing (run 13, commit `330ca50`). Release 1.2 (commit `3ea4ba8`) is signed off.
 
 Timing and power through the memories rest on their typical-only views and are estimates there.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns (850 MHz) | setup slack +0.150 ns (func), +0.796 ns (shift) | 10 |
-| hold at SS and FF | met, 10 ps uncertainty | +0.0080 ns (FF), +0.030 ns (SS) | 10 |
-| lane 173.4 MHz, ring 100 MHz, shift 100 MHz | met | met in both modes at every corner | 10 |
-| `scan_en` in the shift mode | timed at 10 ns | 2 ns budget on `clk_core`, met; 115 to 504 ps to the enables at SS | 10 |
-| clock skew per domain | 80 ps | core 27.4, lane 6.5, ring 1.5 ps at SS (arrival spread, memories included) | 10, own check |
-| clock slew at TT | 60 ps | 27.1 ps | 10 |
-| port budgets, drivers, loads | the specification's | sdc and clocks checks pass | 10 |
-| decode time per codeword | 2,500 core cycles | 2,325 (iteration limit 8); a drain takes 1,475 | 10, bench |
-| cells | about 50,000 (ceiling 100,000) | 50,309 synthesized, 57,060 routed | 10 |
-| utilization | 48% within one point | 46.88% placed, 47.36% routed | 10, own check |
-| outline | 1.4:1, frozen | die 261.522 x 187.920 um (49,145 um2, goal at most 49,146), pins of release 1.0 | 10 |
-| SLVT share | at most 32% | 2.7% | 10, own check |
-| signal layers M1-M7, power M8-M9 | as stated | routing check passes | 10 |
-| reserved M6/M7 tracks, clock trunks on M5-M6, padding | 0, 0, 0 | 0, 0, 0 | 10, rule reports |
-| static IR drop per rail | 2% | VDD 0.68%, VSS 0.54% (40 um bump checkerboard) | 10 |
-| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass; 0 judged markers in 324 of the die's 513 windows over 23 draws | 10, DRC draws |
-| power at the workload | at most 48 mW (from release 1.1) | 39.3 mW, 29.3 mW of it in the memories (their Liberty and the specification's stated power) | 10 |
-| coverage | 90% lines and branches | 99.8% lines, 98.9% branches | 10 |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | 10 |
-| scan | 16 chains, each in one domain | 16 chains shift clean in the netlist simulation | 10, own check |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns (850 MHz) | setup slack +0.179 ns (func), +0.790 ns (shift); the read of `ID` +0.220 ns (flow's timing) | 14 |
+| hold at SS and FF | met, 10 ps uncertainty | +0.0076 ns (FF), +0.031 ns (SS) | 14 |
+| the change's timing elsewhere | within 1 ps of the base | every slack of the sign-off within 0.3 ps, clock arrivals within 0.12 ps; no hold outside the patch's paths moved by 1 ps | 14, own check |
+| lane 173.4 MHz, ring 100 MHz, shift 100 MHz | met | met in both modes at every corner | 14 |
+| clock skew per domain | 80 ps | core 29.5, lane 7.0, ring 1.8 ps at SS (arrival spread, memories included) | 14, own check |
+| clock slew at TT | 60 ps | 27.5 ps | 14 |
+| port budgets, drivers, loads | the specification's | sdc and clocks checks pass | 14 |
+| decode time per codeword | 2,500 core cycles | 2,325 (iteration limit 8); a drain takes 1,475 | 14, bench |
+| cells | about 50,000 (ceiling 100,000) | 50,309 synthesized (base), 58,881 routed with 1,760 spares and 550 ties | 13, 14 |
+| spares | about 2% of the cell area, clusters of each kind within about 13 um | 110 clusters, 2.84% of the placed cell area; 95% of logic cells within 11.4 um, largest 21.2 um | 13, own report |
+| utilization | 48% within one point | 46.88% placed, 47.75% routed | 14, own check |
+| outline | 1.4:1, frozen | die 261.522 x 187.920 um (49,145 um2, goal at most 49,146), pins of release 1.0 | 14 |
+| metal-only change | no cell added, removed, moved or resized; only the patch's nets rerouted; M1, M8, M9 held | 0, 0, 0, 0; 35 nets, the patch's own; M8, M9 unchanged, M1 open (tool row; M1 mask unchanged) | 14 |
+| SLVT share | at most 32% | 3.1% | 14, own check |
+| signal layers M1-M7, power M8-M9 | as stated | routing check passes | 14 |
+| reserved M6/M7 tracks, clock trunks on M5-M6, padding | 0, 0, 0 | 0, 0, 0 | 14, rule reports |
+| static IR drop, worst rail | 2% | 0.64% (40 um bump checkerboard) | 14 |
+| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass; 9 of the 12 windows of the change judged | 14, DRC draws |
+| power at the workload | at most 48 mW | 39.2 mW, 29.3 mW of it in the memories | 14 |
+| coverage | 90% lines and branches | 99.8% lines, 98.9% branches | 14 |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | 14 |
+| scan | 16 chains, each in one domain | 16 chains shift clean in the netlist simulation; spare flops in none | 14, own check |
 
-"10" is the whole sign-off run of `make signoff SIGNOFF_ARGS=--record` on commit `14a5c06`
-from a clean checkout (runs/10_release_1_1.rst), which also gives the utilization after each
-stage and every figure of release 1.0 beside the new one. Two control mutants survive the
-sign-off's mutant check: 108 is caught by the drain read check that CI runs, and no output of
-its module can show 102 (runs/06). DRC is judged on the windows that the sign-off draws (103 of
-513 in a run). "DRC draws" are 23 runs of the sign-off's DRC alone (the default draw and seeds
-1 to 22) on a rebuild of the same layout at commit `c51cb65`: together they judged 324 of the
-513 windows (63.2%) with no judged marker. The other 189, mostly over the macros and along the
-die's edges, were judged by none (runs/10_release_1_1.rst, DRC windows).
+"14" is `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit `5b73df9`
+(runs/14_id_change.rst): the base rebuilt, the `ID` change made on it and the changed block
+signed off (`SIGNOFF OPEN`, the M1 tool row) with every own check passing. "13" is the one whole
+sign-off of the spare base (runs/13_spare_base.rst). Release 1.0 to 1.2's figures are in their
+records (runs/10_release_1_1.rst, runs/12_release_1_2.rst). Two control mutants survive the
+sign-off's mutant check: 108 is caught by the drain read check that CI runs, and no output of its
+module can show 102 (runs/06). DRC is judged on the windows that the sign-off draws (103 of 513
+in a run); over 23 draws of release 1.1's block, 324 windows were judged with no marker.
 
 ## 18-iteration grade
 
@@ -82,32 +82,53 @@ doc/integration.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns (850 MHz) | setup slack +0.166 ns (func, on the syndrome loop), +0.766 ns (shift) | 11 |
-| hold at SS and FF | met, 10 ps uncertainty | +0.0065 ns (FF), +0.021 ns (SS) | 11 |
-| lane, ring and shift clocks, port budgets | met | met in both modes at every corner | 11 |
-| clock skew per domain | 80 ps | core 32.9, lane 3.1, ring 1.2 ps at SS (memories included) | 11, own check |
-| clock slew at TT | 60 ps | 28.4 ps | 11 |
-| decode time per codeword | between 2,304 and 2,500 core cycles | 2,454 (iteration limit 18) | 11, bench |
-| cells | about 60,000 (ceiling 120,000) | 58,449 synthesized, 65,168 routed | 11 |
-| utilization | 48% within one point | 46.76% placed, 47.18% routed | 11, own check |
-| outline | 1.4:1, frozen after the first full pass | die 268.704 x 193.050 um (51,873 um2, goal at most 51,874) | 11 |
-| pins | release 1.1's edges and order | same order on every edge | 11, own check |
-| SLVT share | at most 32% | 1.8% | 11, own check |
-| signal layers M1-M7, power M8-M9; reserved tracks, clock trunks, padding | as stated; 0, 0, 0 | routing check passes; 0, 0, 0 | 11, rule reports |
-| static IR drop per rail | 2% | VDD 0.90%, VSS 1.08% (40 um bump checkerboard) | 11 |
-| DRC, LVS, router | clean | 0 judged markers in 108 of 540 windows; LVS and routing pass | 11 |
-| power at the workload | at most 48 mW | 38.9 mW (sixteen copies 0.62 W), 29.2 mW in the memories | 11 |
-| coverage | 90% lines and branches | 99.8% lines, 98.7% branches | 11 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90% | 11 |
-| scan | 16 chains, each in one domain | 16 chains shift clean in the netlist simulation | 11, own check |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns (850 MHz) | setup slack +0.164 ns (func, the read of `ID`; +0.166 ns elsewhere, as on the base), +0.770 ns (shift) | 14 |
+| hold at SS and FF | met, 10 ps uncertainty | +0.0069 ns (FF), +0.026 ns (SS) | 14 |
+| the change's timing elsewhere | within 1 ps of the base | every other slack of the sign-off within 0.3 ps, clock arrivals within 0.03 ps; no hold outside the patch's paths moved by 1 ps | 14, own check |
+| lane, ring and shift clocks, port budgets | met | met in both modes at every corner | 14 |
+| clock skew per domain | 80 ps | core 20.4, lane 7.8, ring 1.8 ps at SS (memories included) | 14, own check |
+| clock slew at TT | 60 ps | 33.6 ps | 14 |
+| decode time per codeword | between 2,304 and 2,500 core cycles | 2,454 (iteration limit 18) | 14, bench |
+| cells | about 60,000 (ceiling 120,000) | 58,449 synthesized (base), 67,382 routed with 1,920 spares and 600 ties | 13, 14 |
+| spares | about 2% of the cell area, clusters of each kind within about 13 um | 120 clusters, 2.69% of the placed cell area; 95% of logic cells within 11.2 um, largest 18.1 um | 13, own report |
+| utilization | 48% within one point | 46.76% placed, 47.61% routed | 14, own check |
+| outline | 1.4:1, frozen after the first full pass | die 268.704 x 193.050 um (51,873 um2, goal at most 51,874) | 14 |
+| pins | release 1.1's edges and order | same order on every edge | 14, own check |
+| metal-only change | as for `baskunchak_fec` | 0, 0, 0, 0; 35 nets; M8, M9 unchanged, M1 open (tool row; M1 mask unchanged) | 14 |
+| SLVT share | at most 32% | 5.1% | 14, own check |
+| signal layers M1-M7, power M8-M9; reserved tracks, clock trunks, padding | as stated; 0, 0, 0 | routing check passes; 0, 0, 0 | 14, rule reports |
+| static IR drop, worst rail | 2% | 1.21% (40 um bump checkerboard) | 14 |
+| DRC, LVS, router | clean | 0 judged markers in 108 of 540 windows; 7 of the 14 windows of the change judged; LVS and routing pass | 14 |
+| power at the workload | at most 48 mW | 38.9 mW (sixteen copies 0.62 W), 29.2 mW in the memories | 14 |
+| coverage | 90% lines and branches | 99.8% lines, 98.7% branches | 14 |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | 14 |
+| scan | 16 chains, each in one domain | 16 chains shift clean in the netlist simulation | 14, own check |
 
-"11" is `DESIGN=design_l18.json SIGNOFF_ARGS=--record bash scripts/signoff.sh` on the grade's
-eight-thread build at commit `c2f9bb5` (runs/11_grade_first_pass.rst), whose record is in
-`runs/signoff.csv`. Timing and power through the memories rest on their typical views and are
-estimates. Mutant 13 of the grade's draw survives, since no codeword flips the 4,096 bits that it
-needs, and so do 102 and 108, as for `baskunchak_fec`. Three DRC draws (the default and seeds 1
-and 2) judged 197 of the grade's 540 windows (36.5%) with no judged marker; the rest, mostly over
-the macros and along the edges, were judged by none (runs/12_release_1_2.rst).
+"14" is the grade's part of that run. Timing and power through the memories rest on their typical
+views and are estimates. The grade's mutant 13 (bit 12 of the flip sum) is killed since release
+1.3 by a codeword of the limit set whose columns flip whole, 10,880 flips in one decode
+(runs/13_spare_base.rst); 102 and 108 survive as for `baskunchak_fec`. Over three DRC draws of
+release 1.2's grade, 197 of its 540 windows were judged with no marker (runs/12_release_1_2.rst).
+
+## Release 1.3
+
+Release 1.3 puts spare cells into the base layers of both levels and makes its first metal-only
+change on them: `ID` now tells the grade and the layout revision. For the chip:
+
+- `ID` reads 0xbfec0102 at `baskunchak_fec` and 0xbfec0202 at the grade (family 0xbfec, grade,
+  layout revision 2); the base of both read 0xbfec0001 (doc/interface.rst, ID fields)
+- every level carries 110 or 120 clusters of spare gates and flops, tied low, for later
+  metal-only fixes (doc/integration.rst, Spare cells)
+- the die, pins, abstract, port timing and clock trees are release 1.2's; the views come from
+  `make id-views` (with `DESIGN=design_l18.json` for the grade)
+- power at the workload is 39.2 and 38.9 mW
+
+The RTL and bench of the base stay as they are; the change is `eco/id.patch`, which make applies
+to a copy, and the stage `id_eco`, which wires it from spares on the base's routed block with
+every other net held (doc/plan_floorplan.rst, Metal-only changes). The release is not signed
+off: the sign-off's frozen check counts the V1 cuts on the spares' pins as changes of M1 (a
+tool row, with the M1 XOR check in its place), and 3 and 7 of the windows that the change's nets
+cross are not yet judged by DRC. Its release runs are in runs/14_id_change.rst.
 
 ## Release 1.2
 
@@ -168,11 +189,14 @@ views were byte for byte those of run 07 (runs/08_release.rst).
 | `make DESIGN=design_l18.json` | the same for the 18-iteration grade, in `build/l18/`; every target below takes `DESIGN` |
 | `make views` | hand-off views: GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, and the three rule reports |
 | `make picture` | the routed block's picture in `doc/layout.png` (`doc/layout_l18.png`) |
-| `make signoff` | for each level in turn, rebuilds every stage, the views and the project's own checks, then runs the whole sign-off |
-| `signoff run signoff/baskunchak_fec.toml` | the sign-off command alone, on the current build (`signoff/baskunchak_fec_l18.toml` for the grade) |
+| `make signoff` | for each level in turn, rebuilds every stage, makes the `ID` change, builds the changed block's views and the project's own checks, then runs the whole sign-off on it |
+| `make signoff-base` | the same for the bases, without the change |
+| `make id-source`, `make id-eco`, `make id-views` | the patched copy of `rtl/` and `tb/`, the changed block in `build/id_eco`, its hand-off views |
+| `signoff run signoff/baskunchak_fec-id.toml` | the sign-off command alone, on the current changed block (`baskunchak_fec_l18-id.toml` for the grade, `baskunchak_fec.toml` and `baskunchak_fec_l18.toml` for the bases) |
 
 CI runs, for both levels, the sign-off's lock, design, bench, coverage and mutant checks, the
-four-state run, the drain read check, and the flow through global placement with its floorplan
+bench on the `ID` change's patched copy, the four-state run, the drain read check, and the flow
+through global placement with its floorplan
 and utilization checks, equivalence and the early sign-off; `make signoff` runs everything
 else. The two levels' function checks and the grade's flow run side by side in CI.
 
