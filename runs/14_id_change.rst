@@ -41,7 +41,7 @@ Trials
        violations left)
    * - patch routed at three times the spacing from every shape
      - 0 router violations; worst setup unchanged, worst hold +0.03 ps, no hold slack outside
-       the patch's paths moved by 1 ps
+       the patch's paths moved by 1 ps; 35 VIA12s counted in M1
      - kept
    * - equivalence of the changed block with the patched RTL, hints from the base's synthesis
      - no relation found in eqcheck's 30 minutes (undecided)
@@ -60,7 +60,7 @@ those of the working build (``6e20f775...`` and ``1dfe6fdb...``).
 
     SIGNOFF OPEN baskunchak_fec-id (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF OPEN baskunchak_fec_l18-id (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
-    fail layer/M1: 32 changes: id_eco_access_refused (VIA12 new at 219.483 163.575), ... [open: tool: ...]
+    fail layer/M1: 35 changes: id_eco_access_refused (VIA12 new at 219.483 163.539), ... [open: tool: ...]
 
 The frozen check's figures are the goals': no cell added, removed, moved or resized, and 35
 nets rerouted at each level, which is the patch's own net list. Base layers, pins, pin order,
@@ -170,3 +170,30 @@ lists before its deck runs; runs stopped at that point judged nothing and are no
 
 ``scripts/drc_windows.py --patch`` fails while any patch window is unjudged, and stands open in
 ``signoff/pending`` under ``id_patch_windows``.
+
+Release runs
+------------
+
+``CHANGE=id SIGNOFF_ARGS="--release -j 7" bash scripts/signoff.sh`` ran for each level on the
+build of the run above, in the clones moved to commit 1aca61e (the corrected slack comparison;
+no stage input changed). Every own check passed at both levels, the endpoint comparison of the
+grade included. The sign-off command stopped at the frozen check after six passed checks (eight at the grade), since
+the release bars take an open item as a failure, and printed no verdict line:
+
+::
+
+    PASS  design       14 of 14 items passed, 194 s
+    FAIL  frozen       7 of 8 items passed, 529 s
+            fail layer/M1: 35 changes: ... [open: tool: the frozen check counts every VIA12 ...]
+
+So release 1.3 has no release run that passed. The other checks were not run at the release
+bars; the run above judged them.
+
+Not run
+-------
+
+- A release run that passes: it needs the M1 item closed, which no metal-only change that
+  wires a spare can do while the check counts pin vias as M1.
+- DRC draws beyond those in the table, so some windows of the patch stay unjudged.
+- The grade's routed base equivalence ran on the working build (``make equivalence-routed
+  DESIGN=design_l18.json``, EQUIVALENT), not in the clone.

@@ -128,7 +128,9 @@ to a copy, and the stage `id_eco`, which wires it from spares on the base's rout
 every other net held (doc/plan_floorplan.rst, Metal-only changes). The release is not signed
 off: the sign-off's frozen check counts the V1 cuts on the spares' pins as changes of M1 (a
 tool row, with the M1 XOR check in its place), and 3 and 7 of the windows that the change's nets
-cross are not yet judged by DRC. Its release runs are in runs/14_id_change.rst.
+cross are not yet judged by DRC. Its release runs (`--release` on the build of run 14) passed every
+own check and stopped at the open M1 item, as the release bars allow nothing open
+(runs/14_id_change.rst).
 
 ## Release 1.2
 
