@@ -119,8 +119,9 @@ change on them: `ID` now tells the grade and the layout revision. For the chip:
   layout revision 2); the base of both read 0xbfec0001 (doc/interface.rst, ID fields)
 - every level carries 110 or 120 clusters of spare gates and flops, tied low, for later
   metal-only fixes (doc/integration.rst, Spare cells)
-- the die, pins, abstract, port timing and clock trees are release 1.2's; the views come from
-  `make id-views` (with `DESIGN=design_l18.json` for the grade)
+- the die, pins and abstract are release 1.2's (`make check-abstract`); the layout is new, so the
+  timing models are too; the views come from `make id-views` (with `DESIGN=design_l18.json` for
+  the grade)
 - power at the workload is 39.2 and 38.9 mW
 
 The RTL and bench of the base stay as they are; the change is `eco/id.patch`, which make applies
