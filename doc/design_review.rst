@@ -282,7 +282,8 @@ the status says "to be run", the covering run has not been made yet.
        judged.
      - the window count script, with every window crossed by a rerouted net judged and no
        marker in them
-     - open: 9 of 12 and 7 of 14 windows judged, no marker (run 14, ``signoff/pending``)
+     - open: 11 of 12 and 10 of 14 windows judged over four and three draws, no marker (run 14,
+       ``signoff/pending``)
    * - E5
      - The rule reports read the timing-repair stage's database (``build/eco``), the views, skew
        and memory gate checks read ``final``, and the scan shift run reads the final netlist.

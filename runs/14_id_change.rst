@@ -150,7 +150,9 @@ DRC windows of the patch
 The patch's nets cross 12 of the die's 10 um windows at ``baskunchak_fec`` and 14 at the grade,
 since the address nets run from the ring node to the register file. A draw of the sign-off's DRC
 takes about an hour of three or four cores. Seeds were chosen by the windows that a started run
-lists before its deck runs; runs stopped at that point judged nothing and are not counted.
+lists before its deck runs; runs stopped at that point judged nothing and are not counted. No
+seed among the twelve listed at ``baskunchak_fec`` draws window 22.15. Over all draws the die was
+judged in 198 of 513 windows and 199 of 540 at the grade, with no judged marker.
 
 .. list-table::
    :header-rows: 1
@@ -160,12 +162,12 @@ lists before its deck runs; runs stopped at that point judged nothing and are no
      - patch windows judged
      - judged markers
    * - ``baskunchak_fec``
-     - default (sign-off run above), seed 1
-     - 9 of 12 (not 22.13, 22.15, 23.14)
+     - default (sign-off run above), seeds 1, 5 and 6
+     - 11 of 12 (not 22.15)
      - 0
    * - ``baskunchak_fec_l18``
-     - default (sign-off run above)
-     - 7 of 14
+     - default (sign-off run above), seeds 4 and 8
+     - 10 of 14 (not 22.15, 22.16, 24.18, 24.19)
      - 0
 
 ``scripts/drc_windows.py --patch`` fails while any patch window is unjudged, and stands open in
@@ -177,8 +179,10 @@ Release runs
 ``CHANGE=id SIGNOFF_ARGS="--release -j 7" bash scripts/signoff.sh`` ran for each level on the
 build of the run above, in the clones moved to commit 1aca61e (the corrected slack comparison;
 no stage input changed). Every own check passed at both levels, the endpoint comparison of the
-grade included. The sign-off command stopped at the frozen check after six passed checks (eight at the grade), since
-the release bars take an open item as a failure, and printed no verdict line:
+grade included. Both sign-off runs ended after 633 s without a verdict: eight DRC runs started
+beside them to list their windows (above) took the machine's memory, and the kernel stopped a
+sign-off process. By then ``baskunchak_fec`` had printed the frozen check's failure, since the
+release bars take an open item as a failure:
 
 ::
 
@@ -186,8 +190,7 @@ the release bars take an open item as a failure, and printed no verdict line:
     FAIL  frozen       7 of 8 items passed, 529 s
             fail layer/M1: 35 changes: ... [open: tool: the frozen check counts every VIA12 ...]
 
-So release 1.3 has no release run that passed. The other checks were not run at the release
-bars; the run above judged them.
+RELEASE_RERUN
 
 Not run
 -------

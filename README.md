@@ -28,8 +28,8 @@ for both changed blocks: 28 checks pass, and the frozen check's M1 item is open.
 each V1 cut on a spare's M1 pin as a change of M1, while the M1 mask is unchanged and every pin of
 the kit's cells is on M1; it stands in `signoff/pending` with the project's M1 XOR check in its
 place, which passes (runs/14_id_change.rst). Every own check passes on the changed blocks. The
-DRC windows that the change's nets cross are judged in part (9 of 12 and 7 of 14, no marker),
-which `signoff/pending` lists too.
+DRC windows that the change's nets cross are judged in part (11 of 12 and 10 of 14 over four and
+three draws, no marker), which `signoff/pending` lists too.
 
 The bases, release 1.2's blocks with spare cells, gave `SIGNOFF PASS` at both levels with every
 own check passing (run 13, commit `330ca50`). Release 1.2 (commit `3ea4ba8`) is signed off.
@@ -55,7 +55,7 @@ Timing and power through the memories rest on their typical-only views and are e
 | signal layers M1-M7, power M8-M9 | as stated | routing check passes | 14 |
 | reserved M6/M7 tracks, clock trunks on M5-M6, padding | 0, 0, 0 | 0, 0, 0 | 14, rule reports |
 | static IR drop, worst rail | 2% | 0.64% (40 um bump checkerboard) | 14 |
-| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass; 9 of the 12 windows of the change judged | 14, DRC draws |
+| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass; 11 of the 12 windows of the change judged over 4 draws | 14, DRC draws |
 | power at the workload | at most 48 mW | 39.2 mW, 29.3 mW of it in the memories | 14 |
 | coverage | 90% lines and branches | 99.8% lines, 98.9% branches | 14 |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 90% | 14 |
@@ -98,7 +98,7 @@ doc/integration.rst).
 | SLVT share | at most 32% | 5.1% | 14, own check |
 | signal layers M1-M7, power M8-M9; reserved tracks, clock trunks, padding | as stated; 0, 0, 0 | routing check passes; 0, 0, 0 | 14, rule reports |
 | static IR drop, worst rail | 2% | 1.21% (40 um bump checkerboard) | 14 |
-| DRC, LVS, router | clean | 0 judged markers in 108 of 540 windows; 7 of the 14 windows of the change judged; LVS and routing pass | 14 |
+| DRC, LVS, router | clean | 0 judged markers in 108 of 540 windows; 10 of the 14 windows of the change judged over 3 draws; LVS and routing pass | 14 |
 | power at the workload | at most 48 mW | 38.9 mW (sixteen copies 0.62 W), 29.2 mW in the memories | 14 |
 | coverage | 90% lines and branches | 99.8% lines, 98.7% branches | 14 |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 90% | 14 |
@@ -128,7 +128,7 @@ The RTL and bench of the base stay as they are; the change is `eco/id.patch`, wh
 to a copy, and the stage `id_eco`, which wires it from spares on the base's routed block with
 every other net held (doc/plan_floorplan.rst, Metal-only changes). The release is not signed
 off: the sign-off's frozen check counts the V1 cuts on the spares' pins as changes of M1 (a
-tool row, with the M1 XOR check in its place), and 3 and 7 of the windows that the change's nets
+tool row, with the M1 XOR check in its place), and 1 and 4 of the windows that the change's nets
 cross are not yet judged by DRC. Its release runs (`--release` on the build of run 14) passed every
 own check and stopped at the open M1 item, as the release bars allow nothing open
 (runs/14_id_change.rst).
