@@ -150,8 +150,8 @@ DRC windows of the patch
 The patch's nets cross 12 of the die's 10 um windows at ``baskunchak_fec`` and 14 at the grade,
 since the address nets run from the ring node to the register file. A draw of the sign-off's DRC
 takes about an hour of three or four cores. Seeds were chosen by the windows that a started run
-lists before its deck runs; runs stopped at that point judged nothing and are not counted. No
-seed among the twelve listed at ``baskunchak_fec`` draws window 22.15. Over all draws the die was
+lists before its deck runs; runs stopped at that point judged nothing and are not counted. None of
+the ten draws listed at ``baskunchak_fec`` (the default and seeds 1 to 9) takes window 22.15. Over all draws the die was
 judged in 198 of 513 windows and 199 of 540 at the grade, with no judged marker.
 
 .. list-table::
