@@ -190,7 +190,17 @@ release bars take an open item as a failure:
     FAIL  frozen       7 of 8 items passed, 529 s
             fail layer/M1: 35 changes: ... [open: tool: the frozen check counts every VIA12 ...]
 
-RELEASE_RERUN
+The runs were made again with six threads each and nothing beside them. Every own check passed
+again at both levels, and the sign-off gave:
+
+::
+
+    SIGNOFF FAIL baskunchak_fec-id (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL baskunchak_fec_l18-id (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults
+
+At the release bars the open M1 item fails the frozen check; every other check passes, the
+record among them (16 of 16 figures against the rows of the run above). Release 1.3 therefore
+has no release run that passes.
 
 Not run
 -------

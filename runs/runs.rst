@@ -260,3 +260,13 @@ figure was not measured. The record of each run is the file named in the first c
      - 0
      - 50,429, 58,424
      - 8,303, 9,504
+   * - :doc:`14_id_change`
+     - release 1.3, release runs on run 14's build (1aca61e)
+     - whole sign-off at the release bars: SIGNOFF FAIL at both levels, 29 passed, frozen failed on the open M1 item; every own check passing
+     - +0.179, +0.164
+     - 0
+     - +0.0076, +0.0069
+     - 0
+     - 0
+     - 50,429, 58,424
+     - 8,303, 9,504

@@ -130,8 +130,8 @@ every other net held (doc/plan_floorplan.rst, Metal-only changes). The release i
 off: the sign-off's frozen check counts the V1 cuts on the spares' pins as changes of M1 (a
 tool row, with the M1 XOR check in its place), and 1 and 4 of the windows that the change's nets
 cross are not yet judged by DRC. Its release runs (`--release` on the build of run 14) passed every
-own check and stopped at the open M1 item, as the release bars allow nothing open
-(runs/14_id_change.rst).
+own check and gave `SIGNOFF FAIL` with 29 checks passing and the frozen check failed on that
+item, as the release bars allow nothing open (runs/14_id_change.rst).
 
 ## Release 1.2
 
