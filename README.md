@@ -124,6 +124,9 @@ change on them: `ID` now tells the grade and the layout revision. For the chip:
   the grade)
 - power at the workload is 39.2 and 38.9 mW
 
+Release 1.3 is commit `3caa628` (tag `release-1.3`). A clean checkout of it rebuilds both bases,
+the change and every check with `make signoff`.
+
 The RTL and bench of the base stay as they are; the change is `eco/id.patch`, which make applies
 to a copy, and the stage `id_eco`, which wires it from spares on the base's routed block with
 every other net held (doc/plan_floorplan.rst, Metal-only changes). The release is not signed
