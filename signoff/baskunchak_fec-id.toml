@@ -13,7 +13,12 @@ gds = "build/id_eco/baskunchak_fec.gds"
 [frozen]
 start = "build/final/baskunchak_fec.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M8", "M9"]
+# Held layers: the supply straps on M8 and M9 and the V7 and V8 cuts that land on M8. M1 is not
+# held here: a held layer covers every wire, via and fill shape on it, and a VIA12 has its bottom
+# enclosure on M1, so wiring a spare, whose pins are all on M1, adds V1 cuts on M1 pins. The M1
+# mask (the cells' M1 and the rails) is held by the XOR of the two GDS files (held_m1 in
+# scripts/signoff.sh).
+layers = ["M8", "M9"]
 reason = "metal-only change on the base layers of the signed-off base"
 
 [[goal]]
