@@ -1,16 +1,33 @@
+import hashlib
 import json
 import re
+import struct
 import sys
 from pathlib import Path
 
 import klayout.db as db
 
 # Windows of the die that sign-off DRC runs judged, and the share of the die that they cover
-# together. Each argument is the report folder of one run (--out); the die is cut into 27 by 19
-# windows (27 by 20 on the 18-iteration grade's die), and a window is placed by the centre of its
-# clipped wiring shapes.
+# together. The die is cut into 27 by 19 windows (27 by 20 on the 18-iteration grade's die), and
+# a window is placed by the centre of its clipped wiring shapes.
+#
+# Report folders: each argument is the report folder (--out) of one DRC run.
+#   $PYTHON_EXE scripts/drc_windows.py [--level L] [--patch DEF NETS] FOLDER...
+# Listed windows: the windows that a started draw has cut out, before its deck has run, to choose
+# seeds by; no report is needed.
+#   $PYTHON_EXE scripts/drc_windows.py [--level L] --listed FOLDER...
+# A draw's record: a short text for the repository, written from a finished draw's folder and
+# the GDS that it judged (its SHA-256 and the SHA-256 of its geometry, below).
+#   $PYTHON_EXE scripts/drc_windows.py [--level L] --record SEED FOLDER GDS > RECORD
+# Coverage from records: the windows judged by the recorded draws of one layout. With --gds, a
+# record counts only if its geometry digest is that file's; without it, all records must agree.
+# With --all, the run fails while any window of the die is unjudged.
+#   $PYTHON_EXE scripts/drc_windows.py [--level L] [--patch DEF NETS] [--gds GDS] [--all] --records RECORD...
 # With --patch, the windows that the listed nets' routing crosses in the DEF must all be judged.
-# Usage: $PYTHON_EXE scripts/drc_windows.py [--level baskunchak_fec_l18] [--patch DEF NETS] FOLDER...
+#
+# The geometry digest is the SHA-256 of the GDS file with the time stamps of its library and
+# structure headers (BGNLIB, BGNSTR) set to zero: the stream writes the time of writing there,
+# so two streams of one layout differ in those bytes only.
 
 DIES = {"baskunchak_fec": ((261.522, 187.920), (27, 19)),
         "baskunchak_fec_l18": ((268.704, 193.050), (27, 20))}
@@ -26,6 +43,13 @@ PATCH = None
 if len(sys.argv) > 3 and sys.argv[1] == "--patch":
     PATCH = sys.argv[2:4]
     del sys.argv[1:4]
+GDS = None
+if len(sys.argv) > 2 and sys.argv[1] == "--gds":
+    GDS = sys.argv[2]
+    del sys.argv[1:3]
+ALL = len(sys.argv) > 1 and sys.argv[1] == "--all"
+if ALL:
+    del sys.argv[1]
 CLIPPED_LAYERS = [(45, 0), (55, 0), (65, 0), (75, 0), (25, 0), (35, 0)]
 
 
@@ -90,44 +114,188 @@ def patch_windows(def_path, nets_path):
     return windows
 
 
-if len(sys.argv) < 2:
-    fail("no report folder given")
-covered = set()
-for argument in sys.argv[1:]:
-    folder = Path(argument)
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def geometry_digest(path):
+    """SHA-256 of the GDS with the time stamps of BGNLIB and BGNSTR records set to zero."""
+    data = Path(path).read_bytes()
+    digest = hashlib.sha256()
+    position, start, stamps = 0, 0, 0
+    while position < len(data):
+        if position + 4 > len(data):
+            fail(f"{path}: record header cut off at byte {position}")
+        length, kind = struct.unpack_from(">HH", data, position)
+        if length < 4:
+            fail(f"{path}: record of length {length} at byte {position}")
+        if kind in (0x0102, 0x0502):
+            if length != 28:
+                fail(f"{path}: header record of length {length} at byte {position}")
+            digest.update(data[start:position + 4])
+            digest.update(bytes(24))
+            start = position + 28
+            stamps += 1
+        position += length
+        if kind == 0x0400:
+            break
+    else:
+        fail(f"{path}: no ENDLIB record")
+    digest.update(data[start:])
+    if stamps == 0:
+        fail(f"{path}: no library header")
+    return digest.hexdigest()
+
+
+def drc_check(folder):
     report_file = folder / "report.json"
     if not report_file.is_file():
         fail(f"missing {report_file}")
-    check = json.loads(report_file.read_text())["checks"].get("drc")
+    report = json.loads(report_file.read_text())
+    check = report["checks"].get("drc")
     if not check:
         fail(f"{report_file} has no drc check")
     figures = check.get("figures", {})
     if "drc_violations" not in figures:
         fail(f"{report_file} has no drc_violations figure")
+    return report, check, figures
+
+
+def listed(folder):
     windows = sorted(folder.glob("drc/window*.gds"), key=lambda path: int(re.sub(r"\D", "", path.stem)))
     if not windows:
         fail(f"no window layouts in {folder}/drc")
     places = {window_of(path) for path in windows}
     if len(places) != len(windows):
         fail(f"{folder}: {len(windows)} window layouts fall in {len(places)} windows")
+    return places
+
+
+def name(window):
+    return f"{window[0]}.{window[1]}"
+
+
+def write_record(seed, folder, gds):
+    report, check, figures = drc_check(folder)
+    if check["status"] != "pass":
+        fail(f"{folder}: drc status {check['status']}")
+    inputs = report.get("inputs", {})
+    gds_hash = sha256(gds)
+    if gds_hash not in inputs.values():
+        fail(f"{folder}: the run's inputs do not name {gds} ({gds_hash[:12]})")
+    places = listed(folder)
+    print("# One sign-off DRC draw of a changed block: written by scripts/drc_windows.py --record")
+    print("# from the draw's report folder and the GDS that it judged. Generated; do not edit.")
+    print(f"design: {report['name']}")
+    print(f"level: {LEVEL}")
+    print(f"seed: {seed}")
+    print(f"gds_sha256: {gds_hash}")
+    print(f"gds_geometry_sha256: {geometry_digest(gds)}")
+    for path, value in sorted(inputs.items()):
+        print(f"input: {path} {value}")
+    print(f"status: {check['status']}")
+    print(f"seconds: {check.get('seconds', 0):.0f}")
+    print(f"judged_markers: {figures['drc_violations']['value']}")
+    print(f"stock_markers: {figures.get('drc_stock_markers', {}).get('value', 'none')}")
+    print(f"windows: {len(places)}")
+    print("judged: " + " ".join(name(window) for window in sorted(places)))
+
+
+def read_record(path):
+    fields = {}
+    for line in Path(path).read_text().splitlines():
+        if not line or line.startswith("#"):
+            continue
+        key, separator, value = line.partition(": ")
+        if not separator:
+            fail(f"{path}: unreadable line {line!r}")
+        if key != "input":
+            fields[key] = value
+    for key in ["level", "seed", "gds_geometry_sha256", "status", "judged_markers", "windows", "judged"]:
+        if key not in fields:
+            fail(f"{path}: no {key}")
+    if fields["level"] != LEVEL:
+        fail(f"{path}: level {fields['level']}, not {LEVEL}")
+    places = set()
+    for window in fields["judged"].split():
+        match = re.fullmatch(r"(\d+)\.(\d+)", window)
+        if not match or not (int(match.group(1)) < COLUMNS and int(match.group(2)) < ROWS):
+            fail(f"{path}: unreadable window {window}")
+        places.add((int(match.group(1)), int(match.group(2))))
+    if len(places) != int(fields["windows"]):
+        fail(f"{path}: {fields['windows']} windows named, {len(places)} listed")
+    return fields, places
+
+
+def report_coverage(covered):
+    print(f"covered {len(covered)} of {COLUMNS * ROWS} windows ({100 * len(covered) / (COLUMNS * ROWS):.1f}%)")
+    missing = sorted({(column, row) for column in range(COLUMNS) for row in range(ROWS)} - covered)
+    print("not judged (column.row): " + " ".join(name(window) for window in missing))
+    patch = patch_windows(*PATCH) if PATCH else set()
+    print("map, north at the top ('#' judged, '.' not):")
+    for row in reversed(range(ROWS)):
+        print("  " + "".join("#" if (column, row) in covered else "." for column in range(COLUMNS)))
+    if PATCH:
+        unjudged = sorted(patch - covered)
+        print(f"patch windows: {len(patch)}, judged {len(patch) - len(unjudged)}: "
+              + " ".join(f"{name(window)}{'' if window in covered else '?'}" for window in sorted(patch)))
+        if unjudged:
+            fail("patch windows not judged: " + " ".join(name(window) for window in unjudged))
+        print("patch windows: pass")
+    if ALL and missing:
+        fail(f"{len(missing)} windows not judged")
+
+
+if len(sys.argv) < 2:
+    fail("no report folder or record given")
+if sys.argv[1] == "--listed":
+    for argument in sys.argv[2:]:
+        places = listed(Path(argument))
+        print(json.dumps({"folder": argument, "windows": [name(window) for window in sorted(places)]}))
+    sys.exit(0)
+if sys.argv[1] == "--record":
+    if len(sys.argv) != 5:
+        fail("--record takes SEED FOLDER GDS")
+    write_record(sys.argv[2], Path(sys.argv[3]), sys.argv[4])
+    sys.exit(0)
+if sys.argv[1] == "--records":
+    wanted = geometry_digest(GDS) if GDS else None
+    covered = set()
+    digests = set()
+    for argument in sys.argv[2:]:
+        fields, places = read_record(argument)
+        if wanted and fields["gds_geometry_sha256"] != wanted:
+            print(f"{argument}: seed {fields['seed']}, geometry {fields['gds_geometry_sha256'][:12]}, "
+                  f"not that of {GDS}: not counted")
+            continue
+        digests.add(fields["gds_geometry_sha256"])
+        if fields["status"] != "pass" or fields["judged_markers"] != "0":
+            fail(f"{argument}: status {fields['status']}, {fields['judged_markers']} judged markers")
+        new = places - covered
+        covered |= places
+        print(f"seed {fields['seed']}: {len(places)} windows ({len(new)} new), judged markers "
+              f"{fields['judged_markers']}, {fields.get('seconds', '?')} s, covered {len(covered)} of {COLUMNS * ROWS}")
+    if len(digests) > 1:
+        fail("the records judged layouts of different geometry: " + " ".join(sorted(d[:12] for d in digests)))
+    if not digests:
+        fail("no record counted")
+    print(f"geometry: {digests.pop()}")
+    report_coverage(covered)
+    sys.exit(0)
+covered = set()
+for argument in sys.argv[1:]:
+    folder = Path(argument)
+    report, check, figures = drc_check(folder)
+    places = listed(folder)
     new = places - covered
     covered |= places
-    print(f"{folder.name}: status {check['status']}, {len(windows)} windows ({len(new)} new), "
+    print(f"{folder.name}: status {check['status']}, {len(places)} windows ({len(new)} new), "
           f"judged markers {figures['drc_violations']['value']}, "
           f"stock markers {figures.get('drc_stock_markers', {}).get('value', 'none')}, "
           f"covered {len(covered)} of {COLUMNS * ROWS}")
     print("  windows (column.row): " + " ".join(f"{column}.{row}" for column, row in sorted(places)))
-print(f"covered {len(covered)} of {COLUMNS * ROWS} windows ({100 * len(covered) / (COLUMNS * ROWS):.1f}%)")
-missing = sorted({(column, row) for column in range(COLUMNS) for row in range(ROWS)} - covered)
-print("not judged (column.row): " + " ".join(f"{column}.{row}" for column, row in missing))
-patch = patch_windows(*PATCH) if PATCH else set()
-print("map, north at the top ('#' judged, '.' not):")
-for row in reversed(range(ROWS)):
-    print("  " + "".join("#" if (column, row) in covered else "." for column in range(COLUMNS)))
-if PATCH:
-    unjudged = sorted(patch - covered)
-    print(f"patch windows: {len(patch)}, judged {len(patch) - len(unjudged)}: "
-          + " ".join(f"{column}.{row}{'' if (column, row) in covered else '?'}" for column, row in sorted(patch)))
-    if unjudged:
-        fail("patch windows not judged: " + " ".join(f"{column}.{row}" for column, row in unjudged))
-    print("patch windows: pass")
+report_coverage(covered)
