@@ -7,6 +7,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 out=build/ci
+python=${PYTHON_EXE:-python3}
 rm -rf "$out"
 mkdir -p "$out/results"
 
@@ -55,6 +56,30 @@ drain_reads_planted() {
   grep -q "drain from .* other accesses" "$out/drain_reads_planted.txt"
 }
 
+# The M1 check passes on a via dropped on a cell's pin and fails on a changed M1 shape or pin
+# text; the mask report fails on a file that it cannot read.
+masks_planted() {
+  local layouts=$out/masks
+  $python scripts/mask_report.py --write-test "$layouts" &&
+  $python scripts/check_layer_xor.py "$layouts/base.gds" "$layouts/via_and_wire.gds" 19 &&
+  expect_fail $python scripts/check_layer_xor.py "$layouts/base.gds" "$layouts/m1_shape.gds" 19 &&
+  expect_fail $python scripts/check_layer_xor.py "$layouts/base.gds" "$layouts/m1_text.gds" 19 &&
+  expect_fail $python scripts/mask_report.py "$layouts/base.gds" "$layouts/none.gds"
+}
+
+# The committed DRC draw records of each changed block read back into one coverage figure; a
+# record with a judged marker, or one of another level, is refused.
+drc_records() {
+  local level
+  for level in baskunchak_fec baskunchak_fec_l18; do
+    $python scripts/drc_windows.py --level $level --records runs/drc_windows/$level-id/*.txt || return 1
+  done
+  local planted=$out/drc_planted.txt
+  sed 's/^judged_markers: 0$/judged_markers: 1/' runs/drc_windows/baskunchak_fec-id/seed-1.txt > "$planted"
+  expect_fail $python scripts/drc_windows.py --records "$planted" &&
+  expect_fail $python scripts/drc_windows.py --level baskunchak_fec_l18 --records runs/drc_windows/baskunchak_fec-id/seed-1.txt
+}
+
 signoff_function() {
   local level=$1 checks=$2
   signoff run signoff/$level.toml --only "$checks" --out "$out/signoff_function_$level"
@@ -75,6 +100,11 @@ step model_planted python3 model/fec_model.py --self-check --plant-fault one-cyc
 step model_planted_bch python3 model/fec_model.py --self-check --plant-fault correct-failed
 step cases_regenerated regenerate_cases
 step cases_planted cases_planted
+
+# MASK AND DRC WINDOW SCRIPTS
+step mask_report $python scripts/mask_report.py --self-test
+step masks_planted masks_planted
+step drc_records drc_records
 
 # FUNCTION
 # The two levels' sign-off function groups, mutants their longest part, run beside the rest.
@@ -103,7 +133,7 @@ wait
 
 # A step that left no verdict failed.
 expected=(code_table code_table_planted model_self_check model_planted model_planted_bch cases_regenerated
-  cases_planted signoff_function signoff_function_l18 id_bench id_bench_l18 four_state four_state_l18
+  cases_planted mask_report masks_planted drc_records signoff_function signoff_function_l18 id_bench id_bench_l18 four_state four_state_l18
   four_state_planted drain_reads drain_reads_l18 drain_reads_planted flow flow_l18)
 passed=0
 failures=()

@@ -112,7 +112,11 @@ step utilization_routed routed_utilization
 step clock_skew make --no-print-directory check-skew "${block[@]}"
 step memory_gates make --no-print-directory memory-gates "${block[@]}"
 if [ -n "$change" ]; then
-  step held_m1 "${PYTHON_EXE:-python3}" scripts/check_layer_xor.py "$build/final/$top.gds" "$final/$top.gds" 19/0
+  # The M1 mask (every datatype of GDS layer 19) is the base's; the frozen check holds M8 and M9.
+  step held_m1 "${PYTHON_EXE:-python3}" scripts/check_layer_xor.py "$build/final/$top.gds" "$final/$top.gds" 19
+  # The masks that the change needs, for the integration notes; this judges nothing.
+  step mask_list "${PYTHON_EXE:-python3}" scripts/mask_report.py \
+    --names "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/KLayout/asap7.lyp" "$build/final/$top.gds" "$final/$top.gds"
   step endpoint_slack change_slack
   step four_state patched bash tools/xcheck.sh
   step drain_reads patched bash tools/drain_reads.sh
