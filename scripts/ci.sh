@@ -72,7 +72,9 @@ masks_planted() {
 drc_records() {
   local level
   for level in baskunchak_fec baskunchak_fec_l18; do
-    $python scripts/drc_windows.py --level $level --records runs/drc_windows/$level-id/*.txt || return 1
+    $python scripts/drc_windows.py --level $level --records runs/drc_windows/$level-id/seed-*.txt || return 1
+    $python scripts/drc_windows.py --level $level --plan runs/drc_windows/$level-id/listed.txt \
+      runs/drc_windows/$level-id/seed-*.txt || return 1
   done
   local planted=$out/drc_planted.txt
   sed 's/^judged_markers: 0$/judged_markers: 1/' runs/drc_windows/baskunchak_fec-id/seed-1.txt > "$planted"

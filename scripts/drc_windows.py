@@ -14,8 +14,12 @@ import klayout.db as db
 # Report folders: each argument is the report folder (--out) of one DRC run.
 #   $PYTHON_EXE scripts/drc_windows.py [--level L] [--patch DEF NETS] FOLDER...
 # Listed windows: the windows that a started draw has cut out, before its deck has run, to choose
-# seeds by; no report is needed.
-#   $PYTHON_EXE scripts/drc_windows.py [--level L] --listed FOLDER...
+# seeds by; no report is needed. It prints one line, "seed N: WINDOW...".
+#   $PYTHON_EXE scripts/drc_windows.py [--level L] --listed SEED FOLDER
+# Listed windows are kept, one line "seed N: WINDOW..." a seed, in runs/drc_windows/NAME/listed.txt.
+# The plan: the listed seeds in the order that judges the most windows not yet judged by the
+# records, each with its new windows and the patch windows that it takes.
+#   $PYTHON_EXE scripts/drc_windows.py [--level L] [--patch DEF NETS] --plan LISTED RECORD...
 # A draw's record: a short text for the repository, written from a finished draw's folder and
 # the GDS that it judged (its SHA-256 and the SHA-256 of its geometry, below).
 #   $PYTHON_EXE scripts/drc_windows.py [--level L] --record SEED FOLDER GDS > RECORD
@@ -253,9 +257,47 @@ def report_coverage(covered):
 if len(sys.argv) < 2:
     fail("no report folder or record given")
 if sys.argv[1] == "--listed":
-    for argument in sys.argv[2:]:
-        places = listed(Path(argument))
-        print(json.dumps({"folder": argument, "windows": [name(window) for window in sorted(places)]}))
+    if len(sys.argv) != 4:
+        fail("--listed takes SEED FOLDER")
+    places = listed(Path(sys.argv[3]))
+    if len(places) != -(-COLUMNS * ROWS // 5):
+        fail(f"{sys.argv[3]}: {len(places)} windows listed, not {-(-COLUMNS * ROWS // 5)}")
+    print(f"seed {sys.argv[2]}: " + " ".join(name(window) for window in sorted(places)))
+    sys.exit(0)
+if sys.argv[1] == "--plan":
+    if len(sys.argv) < 4:
+        fail("--plan takes LISTED RECORD...")
+    judged = set()
+    for argument in sys.argv[3:]:
+        judged |= read_record(argument)[1]
+    size = -(-COLUMNS * ROWS // 5)
+    seeds = {}
+    for line in Path(sys.argv[2]).read_text().splitlines():
+        if not line or line.startswith("#"):
+            continue
+        match = re.fullmatch(r"seed (\d+): ([\d. ]+)", line)
+        if not match:
+            fail(f"{sys.argv[2]}: unreadable line {line[:40]!r}")
+        places = {tuple(int(value) for value in window.split(".")) for window in match.group(2).split()}
+        if len(places) != size:
+            fail(f"{sys.argv[2]}: seed {match.group(1)} lists {len(places)} windows, not {size}")
+        seeds[int(match.group(1))] = places
+    patch = patch_windows(*PATCH) if PATCH else set()
+    print(f"judged by the records: {len(judged)} of {COLUMNS * ROWS}; {len(seeds)} seeds listed "
+          f"({min(seeds)} to {max(seeds)})")
+    covered = set(judged)
+    while seeds:
+        # patch windows first, then the most new windows, then the lowest seed
+        best = max(seeds, key=lambda seed: (len((seeds[seed] - covered) & patch), len(seeds[seed] - covered), -seed))
+        new = seeds.pop(best) - covered
+        if not new:
+            break
+        covered |= new
+        hits = sorted(new & patch)
+        print(f"seed {best}: {len(new)} new, covered {len(covered)}"
+              + (f", patch windows {' '.join(name(window) for window in hits)}" if hits else ""))
+    never = sorted({(column, row) for column in range(COLUMNS) for row in range(ROWS)} - covered)
+    print(f"not judged and not listed by any seed: {len(never)}: " + " ".join(name(window) for window in never))
     sys.exit(0)
 if sys.argv[1] == "--record":
     if len(sys.argv) != 5:
