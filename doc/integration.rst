@@ -673,7 +673,9 @@ A later metal-only change uses the spares as follows:
 - Each input of a spare that the change uses is taken off its tie net and joined to the
   patch's net. Its output drives a new net.
 - Only the patch's nets are routed again, on M2 to M7 and off the reserved tracks. Every other
-  net keeps its wires exactly, and M1, M8 and M9 do not change.
+  net keeps its wires exactly. The M1 mask (the cells' M1 and the rails), M8 and M9 do not
+  change; since every pin of the kit's cells is on M1, each spare pin that the change uses gains
+  a V1 cut, whose enclosure lies on the pin's M1.
 - A change that uses a spare flop must join its clock pin to a leaf net of a clock tree, which
   makes that net a patch net.
 
@@ -703,6 +705,62 @@ inputs up (eight at ``baskunchak_fec``). Their list and the cells' places are in
 and every other net keeps its wires, so the clock trees, the port timing and the abstract are
 those of the base. The changed block's views come from ``make views`` with the change's
 folders (``ID_BLOCK`` in the Makefile), which ``make signoff`` builds.
+
+Masks of the change
+~~~~~~~~~~~~~~~~~~~
+
+``scripts/mask_report.py`` compares every layer and datatype of the base's GDS with the changed
+block's, flattened, and lists each layer that differs; ``make signoff`` runs it as the step
+``mask_list`` of the changed block. These are the masks that the ``ID`` change re-cuts, and
+that a later metal-only change of this kind (spares wired on M2 to M7) re-cuts too. The figures
+are from the step ``mask_list`` of run 15 (runs/15_release_1_3_1.rst), on the changed
+blocks rebuilt from a clean checkout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mask (GDS layer)
+     - ``baskunchak_fec``: XOR shapes, area
+     - ``baskunchak_fec_l18``: XOR shapes, area
+   * - V1 (21/0)
+     - 141, 0.046 um2
+     - 145, 0.047 um2
+   * - M2 (20/0)
+     - 175, 0.859 um2
+     - 148, 0.876 um2
+   * - V2 (25/0)
+     - 227, 0.074 um2
+     - 188, 0.061 um2
+   * - M3 (30/0)
+     - 160, 1.171 um2
+     - 163, 1.467 um2
+   * - V3 (35/0)
+     - 141, 0.061 um2
+     - 149, 0.064 um2
+   * - M4 (40/0)
+     - 138, 4.273 um2
+     - 144, 3.208 um2
+   * - V4 (45/0)
+     - 150, 0.086 um2
+     - 151, 0.087 um2
+   * - M5 (50/0)
+     - 97, 5.234 um2
+     - 92, 9.061 um2
+   * - V5 (55/0)
+     - 48, 0.037 um2
+     - 44, 0.034 um2
+   * - M6 (60/0)
+     - 25, 2.418 um2
+     - 36, 0.746 um2
+   * - V6 (65/0)
+     - 4, 0.004 um2
+     - 28, 0.029 um2
+   * - M7 (70/0)
+     - 2, 0.683 um2
+     - 14, 2.097 um2
+
+Every other layer of the two files, 32 of 44 at each level, is equal: the base layers, M1 (its
+drawing and pin texts, which ``held_m1`` also holds), V7, M8, V8 and M9, and the boundary.
 
 18-iteration grade
 ------------------

@@ -566,12 +566,16 @@ block (``build/final``) and takes these steps:
 
 The views, the rule reports, the skew and memory gate checks, the scan shift run and the
 sign-off read the changed block through make variables (``ID_BLOCK`` in the Makefile), and the
-RTL runs take the patched copy's description. Two checks are the change's own:
+RTL runs take the patched copy's description. The sign-off's frozen check holds M8 and M9
+with the base layers, pins, outline and clock tree. It does not hold M1: its held layer covers
+every via shape on that layer, and every pin of the kit's cells is on M1, so each spare pin that
+the change uses gains a V1 cut whose enclosure lies on M1. Three checks are the change's own:
 
-- ``scripts/check_layer_xor.py`` holds the M1 mask. The sign-off's frozen check counts each
-  VIA12 that a patch net gains or loses as a change of M1, although its M1 pad lies on the cell
-  pin, and every pin of the kit's cells is on M1, so that item stays open with this check in
-  its place. The XOR of M1 between the base's GDS and the changed one must be empty.
+- ``scripts/check_layer_xor.py`` holds the M1 mask: the XOR of M1 between the base's GDS and
+  the changed one, over every datatype of the layer (drawing and pin texts), must be empty.
+- ``scripts/mask_report.py`` lists every layer and datatype whose XOR between the two GDS files
+  is not empty: the masks that the change needs. It judges nothing, and fails only when it
+  cannot read a file or a layer.
 - ``scripts/compare_slack.py`` compares setup and hold at every endpoint of the two blocks,
   both read from their DEF (``scripts/endpoint_slack.tcl``). It sets apart the pins on paths
   through the patch's nets and fails if the worst setup or hold slack moves by more than 1 ps, or

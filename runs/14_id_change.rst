@@ -32,7 +32,8 @@ Trials
        fails on 32 VIA12s
      - every pin of the kit's cells is on M1, so each used spare pin gains or loses a V1 cut,
        which the check counts as an M1 change; the XOR of M1 between the two GDS is empty.
-       Listed as a tool row with ``scripts/check_layer_xor.py`` standing in
+       Listed then as a tool row with ``scripts/check_layer_xor.py`` standing in; the fault was
+       the plan's, which held M1 in the command's sense (review row E6; run 15 holds M8 and M9)
    * - the same, endpoints compared
      - a clock trunk (``clknet_3_4__f_clk_core``) gained 0.7 fF beside a patch wire, and the
        arrival at its registers moved by 0.5 ps at SS
@@ -65,7 +66,8 @@ those of the working build (``6e20f775...`` and ``1dfe6fdb...``).
 The frozen check's figures are the goals': no cell added, removed, moved or resized, and 35
 nets rerouted at each level, which is the patch's own net list. Base layers, pins, pin order,
 outline, clock tree, M8 and M9 are unchanged. The only open item is the M1 row of
-``signoff/pending``; the XOR of M1 between the base's GDS and the changed one is empty at both
+``signoff/pending``, which called the item a fault of the command; it was the plan's, whose
+frozen table held M1 although every spare pin is on M1 (review row E6, closed in run 15). The XOR of M1 between the base's GDS and the changed one is empty at both
 levels (``held_m1``). The bench, coverage and mutants ran on the patched copy, the gate-level
 runs of the final netlist (gatesim) read the new ``ID`` at both levels, and equiv proves the
 changed netlist against the synthesized patched RTL.
@@ -206,7 +208,7 @@ Not run
 -------
 
 - A release run that passes: it needs the M1 item closed, which no metal-only change that
-  wires a spare can do while the check counts pin vias as M1.
+  wires a spare can do while the frozen table holds M1 (run 15 holds M8 and M9 only).
 - DRC draws beyond those in the table, so some windows of the patch stay unjudged.
 - The grade's routed base equivalence ran on the working build (``make equivalence-routed
   DESIGN=design_l18.json``, EQUIVALENT), not in the clone.

@@ -252,7 +252,7 @@ figure was not measured. The record of each run is the file named in the first c
      - 8,303, 9,504
    * - :doc:`14_id_change`
      - ID change on the spare base, both levels (5b73df9)
-     - make signoff in clean clones: SIGNOFF OPEN at both levels (frozen M1, tool row), every own check passing
+     - make signoff in clean clones: SIGNOFF OPEN at both levels (frozen M1, a pending row; the fault was the plan's, E6), every own check passing
      - +0.179, +0.164
      - 0
      - +0.0076, +0.0069
