@@ -282,8 +282,8 @@ the status says "to be run", the covering run has not been made yet.
        judged.
      - the window count script, with every window crossed by a rerouted net judged and no
        marker in them
-     - open: 11 of 12 and 10 of 14 windows judged over four and three draws, no marker (run 14,
-       ``signoff/pending``)
+     - open: 11 of 12 and 10 of 14 windows judged over four and three draws, no marker (runs 14
+       and 15, ``signoff/pending``)
    * - E5
      - The rule reports read the timing-repair stage's database (``build/eco``), the views, skew
        and memory gate checks read ``final``, and the scan shift run reads the final netlist.
@@ -299,3 +299,51 @@ the status says "to be run", the covering run has not been made yet.
        run of the hand-off netlist, which must read the new ``ID``
      - the stage writes only ``build/id_eco``; the views, rule reports and checks read it; the
        sign-off's gate-level runs of the changed netlist pass with the new ``ID`` (run 14)
+
+Release 1.3.1 review: the changed blocks signed off whole
+---------------------------------------------------------
+
+Rows E6 and E7 come from a reading of release 1.3's sign-off results (run 14) against the plan.
+The status names the run that answers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 30 18 8
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E6
+     - The plan held M1 in the frozen check. The check's held layer covers every wire, via and
+       fill shape on that layer, and a VIA12 has its bottom enclosure on M1. The change wired
+       13 spares whose outputs were open, so it added V1 cuts (35 per level with the inputs),
+       and the M1 item failed at both levels, while the project's XOR of M1 between the two GDS
+       files was empty. The pending rows called this a fault of the command, which it is not:
+       the plan asked for more than a spare-cell change on this kit can give.
+     - medium
+     - The frozen check holds M8 and M9; the M1 mask is held by the project's XOR, which stays
+       and now reads every datatype of M1; a report of every layer's XOR gives the masks that
+       the change needs. The M1 rows leave ``signoff/pending``.
+     - ``--only frozen`` on the changed blocks with no pending row; the XOR of M1, seen to fail
+       on a changed M1; the mask report, which must list V1 and M2 to M7 and nothing below V1
+       or above M7
+     - closed (run 15): the frozen check holds M8 and M9 and passes at both levels
+       (7 of 7 items) in ``--only frozen``, the record runs and the release runs, with no
+       pending row; ``held_m1`` reads every datatype of M1, passes, and failed on a planted pin
+       text; the mask report lists V1, M2 to M7 and V2 to V6 at both levels, nothing else
+   * - E7
+     - Release 1.3's sign-off judged 198 of 513 and 199 of 540 windows of the changed blocks for
+       DRC, one to four of the patch's windows unjudged. A hand-off whose DRC has not looked at
+       three fifths of the die is not DRC clean.
+     - medium
+     - The command's draws (``--seed``) until every window of each changed block is judged,
+       seeds chosen by the windows that a started draw lists. Each finished draw leaves a
+       generated record in ``runs/drc_windows``, from which the coverage is recomputed.
+     - ``scripts/drc_windows.py --all --records``, which must show 513 of 513 and 540 of 540
+       windows judged with no judged marker
+     - open (run 15): the step ``drc_coverage`` of the changed block's sign-off fails
+       at both levels; at the release runs the records judged 219 of 513 and 242 of 540 windows
+       (five draws each), with no judged marker; ``signoff/pending`` (``id_drc_windows``)

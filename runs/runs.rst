@@ -270,3 +270,23 @@ figure was not measured. The record of each run is the file named in the first c
      - 0
      - 50,429, 58,424
      - 8,303, 9,504
+   * - :doc:`15_release_1_3_1`
+     - frozen table holds M8 and M9; changed blocks rebuilt in clean clones (d0a8826)
+     - make signoff: SIGNOFF PASS at both levels, 29 passed, every own check passing; DEFs as run 14's
+     - +0.179, +0.164
+     - 0
+     - +0.0076, +0.0069
+     - 0
+     - 0 judged markers; 219 of 513 and 242 of 540 windows judged over 5 draws each
+     - 50,429, 58,424
+     - 8,303, 9,504
+   * - :doc:`15_release_1_3_1`
+     - release 1.3.1, release runs on that build (6130421)
+     - whole sign-off at the release bars: SIGNOFF PASS at both levels, 30 passed, record compared; own checks passing but drc_coverage
+     - +0.179, +0.164
+     - 0
+     - +0.0076, +0.0069
+     - 0
+     - 0 judged markers; the same windows
+     - 50,429, 58,424
+     - 8,303, 9,504

@@ -14,25 +14,27 @@ allows 18, for the test module's long-reach grade. The design description (`desi
 
 <img src="doc/layout.png" alt="routed layout" width="400"> <img src="doc/layout_l18.png" alt="routed layout of the 18-iteration grade" width="411">
 
-The pictures are the routed blocks of release 1.3, the ID change on the spare base of each level
+The pictures are the routed blocks of releases 1.3 and 1.3.1, one layout, the ID change on the spare base of each level
 (run 14; `make picture FINAL=build/id_eco FINAL_STAGE=id_eco`, with `DESIGN=design_l18.json` and
 `build/l18/id_eco` for the grade), with the supply straps left out. The ten memories are the
 light green blocks.
 
 ## Status
 
-**Release 1.3 is not signed off: one item of the sign-off stays open at each level, a fault of
-the command.** `make signoff SIGNOFF_ARGS=--record`, run for each level in a fresh clone of commit
-`5b73df9`, rebuilt the spare base, made the metal-only `ID` change on it and gave `SIGNOFF OPEN`
-for both changed blocks: 28 checks pass, and the frozen check's M1 item is open. That item counts
-each V1 cut on a spare's M1 pin as a change of M1, while the M1 mask is unchanged and every pin of
-the kit's cells is on M1; it stands in `signoff/pending` with the project's M1 XOR check in its
-place, which passes (runs/14_id_change.rst). Every own check passes on the changed blocks. The
-DRC windows that the change's nets cross are judged in part (11 of 12 and 10 of 14 over four and
-three draws, no marker), which `signoff/pending` lists too.
+**Signed off.** The bases of release 1.3, release 1.2's blocks with spare cells, gave `SIGNOFF
+PASS` at both levels with every own check passing (run 13, commit `330ca50`). The changed blocks
+of release 1.3.1, the metal-only `ID` change on those bases (`baskunchak_fec-id` and
+`baskunchak_fec_l18-id`), gave `SIGNOFF PASS` at both levels in their release runs at commit
+`6130421`: 30 checks passed, every figure compared with the record, the frozen check among them,
+with no pending row on any of the command's checks (run 15). Release 1.2 (commit `3ea4ba8`) is signed off.
 
-The bases, release 1.2's blocks with spare cells, gave `SIGNOFF PASS` at both levels with every
-own check passing (run 13, commit `330ca50`). Release 1.2 (commit `3ea4ba8`) is signed off.
+**Open.** DRC over the whole die of the changed blocks. The sign-off's DRC judges about a fifth
+of the die's 10 um windows in a run, with no judged marker in any run so far; the project's step
+`drc_coverage` asks that the committed draws of the command judge every window, and fails:
+the records judge 219 of the 513 windows of `baskunchak_fec-id` and 242 of the 540 of
+`baskunchak_fec_l18-id` (five draws each), and 11 of 12 and 10 of 14 of the windows that the
+change's nets cross. The rows `id_patch_windows` and `id_drc_windows` of `signoff/pending` carry the figures, and the draws go
+on (runs/15_release_1_3_1.rst, DRC draws). Every other own check passes on the changed blocks.
 
 Timing and power through the memories rest on their typical-only views and are estimates there.
 
@@ -50,20 +52,22 @@ Timing and power through the memories rest on their typical-only views and are e
 | spares | about 2% of the cell area, clusters of each kind within about 13 um | 110 clusters, 2.84% of the placed cell area; 95% of logic cells within 11.4 um, largest 21.2 um | 13, own report |
 | utilization | 48% within one point | 46.88% placed, 47.75% routed | 14, own check |
 | outline | 1.4:1, frozen | die 261.522 x 187.920 um (49,145 um2, goal at most 49,146), pins of release 1.0 | 14 |
-| metal-only change | no cell added, removed, moved or resized; only the patch's nets rerouted; M1, M8, M9 held | 0, 0, 0, 0; 35 nets, the patch's own; M8, M9 unchanged, M1 open (tool row; M1 mask unchanged) | 14 |
+| metal-only change | no cell added, removed, moved or resized; only the patch's nets rerouted; M8 and M9 held, the M1 mask unchanged | 0, 0, 0, 0; 35 nets, the patch's own; M8, M9 unchanged (frozen check); M1 unchanged in every datatype (own XOR); masks re-cut V1, M2 to M7, V2 to V6 | 15, own checks |
 | SLVT share | at most 32% | 3.1% | 14, own check |
 | signal layers M1-M7, power M8-M9 | as stated | routing check passes | 14 |
 | reserved M6/M7 tracks, clock trunks on M5-M6, padding | 0, 0, 0 | 0, 0, 0 | 14, rule reports |
 | static IR drop, worst rail | 2% | 0.64% (40 um bump checkerboard) | 14 |
-| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass; 11 of the 12 windows of the change judged over 4 draws | 14, DRC draws |
+| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass; 219 of 513 windows judged over 5 draws, 11 of the 12 that the change's nets cross | 15, DRC draws |
 | power at the workload | at most 48 mW | 39.2 mW, 29.3 mW of it in the memories | 14 |
 | coverage | 90% lines and branches | 99.8% lines, 98.9% branches | 14 |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 90% | 14 |
 | scan | 16 chains, each in one domain | 16 chains shift clean in the netlist simulation; spare flops in none | 14, own check |
 
-"14" is `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit `5b73df9`
-(runs/14_id_change.rst): the base rebuilt, the `ID` change made on it and the changed block
-signed off (`SIGNOFF OPEN`, the M1 tool row) with every own check passing. "13" is the one whole
+"15" is `make signoff SIGNOFF_ARGS=--record` from fresh clones of commit `d0a8826` and the
+release runs on that build (runs/15_release_1_3_1.rst): the bases rebuilt to the same routed DEFs,
+the `ID` change made on them to the same changed DEFs, and the changed blocks signed off
+(`SIGNOFF PASS`) with every figure of the report equal to run 14's. "14" is the same target at
+commit `5b73df9` (runs/14_id_change.rst), whose frozen check still held M1. "13" is the one whole
 sign-off of the spare base (runs/13_spare_base.rst). Release 1.0 to 1.2's figures are in their
 records (runs/10_release_1_1.rst, runs/12_release_1_2.rst). Two control mutants survive the
 sign-off's mutant check: 108 is caught by the drain read check that CI runs, and no output of its
@@ -94,21 +98,47 @@ doc/integration.rst).
 | utilization | 48% within one point | 46.76% placed, 47.61% routed | 14, own check |
 | outline | 1.4:1, frozen after the first full pass | die 268.704 x 193.050 um (51,873 um2, goal at most 51,874) | 14 |
 | pins | release 1.1's edges and order | same order on every edge | 14, own check |
-| metal-only change | as for `baskunchak_fec` | 0, 0, 0, 0; 35 nets; M8, M9 unchanged, M1 open (tool row; M1 mask unchanged) | 14 |
+| metal-only change | as for `baskunchak_fec` | 0, 0, 0, 0; 35 nets; M8, M9 unchanged (frozen check); M1 unchanged (own XOR); masks re-cut V1, M2 to M7, V2 to V6 | 15, own checks |
 | SLVT share | at most 32% | 5.1% | 14, own check |
 | signal layers M1-M7, power M8-M9; reserved tracks, clock trunks, padding | as stated; 0, 0, 0 | routing check passes; 0, 0, 0 | 14, rule reports |
 | static IR drop, worst rail | 2% | 1.21% (40 um bump checkerboard) | 14 |
-| DRC, LVS, router | clean | 0 judged markers in 108 of 540 windows; 10 of the 14 windows of the change judged over 3 draws; LVS and routing pass | 14 |
+| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass; 242 of 540 windows judged over 5 draws, 10 of the 14 that the change's nets cross | 15, DRC draws |
 | power at the workload | at most 48 mW | 38.9 mW (sixteen copies 0.62 W), 29.2 mW in the memories | 14 |
 | coverage | 90% lines and branches | 99.8% lines, 98.7% branches | 14 |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 90% | 14 |
 | scan | 16 chains, each in one domain | 16 chains shift clean in the netlist simulation | 14, own check |
 
-"14" is the grade's part of that run. Timing and power through the memories rest on their typical
+"15" and "14" are the grade's parts of those runs. Timing and power through the memories rest on their typical
 views and are estimates. The grade's mutant 13 (bit 12 of the flip sum) is killed since release
 1.3 by a codeword of the limit set whose columns flip whole, 10,880 flips in one decode
 (runs/13_spare_base.rst); 102 and 108 survive as for `baskunchak_fec`. Over three DRC draws of
 release 1.2's grade, 197 of its 540 windows were judged with no marker (runs/12_release_1_2.rst).
+
+## Release 1.3.1
+
+Release 1.3.1 signs off release 1.3's changed blocks. Their layout, netlist, views and function
+are release 1.3's: no RTL, bench, flow stage or base changed, and a clean rebuild gives the same
+routed DEFs (`6e20f775...` and `1dfe6fdb...`). What changed is how the change is judged (plan,
+Release 1.3.1; review rows E6 and E7):
+
+- the frozen check of each changed block holds M8 and M9 with the base layers, pins, pin order,
+  outline and clock tree, and no longer M1: every pin of the kit's cells is on M1, so each
+  wired spare pin gains a V1 cut whose enclosure lies on M1. The M1 mask is held by the
+  project's XOR of the two GDS files (`held_m1`), now over every datatype of the layer
+- `scripts/mask_report.py` lists the masks that the change re-cuts, V1, M2 to M7 and V2 to V6 at
+  both levels, and nothing below V1 or above M7 (doc/integration.rst, Masks of the change)
+- the command's DRC draws of the changed blocks have committed records
+  (`runs/drc_windows`), and the step `drc_coverage` of the sign-off recomputes from them the
+  windows judged
+
+Release 1.3.1 is the commit that adds its run record (tag `release-1.3.1`). Its release runs,
+`CHANGE=id SIGNOFF_ARGS="--release -j 7" bash scripts/signoff.sh` for each level on the build of
+run 15's clean-checkout `make signoff`, ran at commit `6130421`, which differs from it only in
+records and documents. They gave `SIGNOFF PASS` at both levels (30 passed each, every figure
+compared with the record; at `baskunchak_fec` the command was run again alone after the
+kernel's memory limit ended the first attempt). Every own check passed but `drc_coverage`,
+which fails while a window of the die is unjudged (Status). A clean checkout of it rebuilds both
+bases, the change and every check with `make signoff`.
 
 ## Release 1.3
 
@@ -129,10 +159,10 @@ the change and every check with `make signoff`.
 
 The RTL and bench of the base stay as they are; the change is `eco/id.patch`, which make applies
 to a copy, and the stage `id_eco`, which wires it from spares on the base's routed block with
-every other net held (doc/plan_floorplan.rst, Metal-only changes). The release is not signed
-off: the sign-off's frozen check counts the V1 cuts on the spares' pins as changes of M1 (a
-tool row, with the M1 XOR check in its place), and 1 and 4 of the windows that the change's nets
-cross are not yet judged by DRC. Its release runs (`--release` on the build of run 14) passed every
+every other net held (doc/plan_floorplan.rst, Metal-only changes). Release 1.3 was not signed
+off: its frozen table held M1, whose item counted the V1 cuts on the spares' pins (a fault of
+the plan, review row E6, answered by release 1.3.1), and 1 and 4 of the windows that the
+change's nets cross were not yet judged by DRC. Its release runs (`--release` on the build of run 14) passed every
 own check and gave `SIGNOFF FAIL` with 29 checks passing and the frozen check failed on that
 item, as the release bars allow nothing open (runs/14_id_change.rst).
 
