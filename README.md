@@ -131,7 +131,7 @@ Release 1.3.1; review rows E6 and E7):
   (`runs/drc_windows`), and the step `drc_coverage` of the sign-off recomputes from them the
   windows judged
 
-Release 1.3.1 is the commit that adds its run record (tag `release-1.3.1`). Its release runs,
+Release 1.3.1 is commit `01f16a7` (tag `release-1.3.1`), which adds its run record. Its release runs,
 `CHANGE=id SIGNOFF_ARGS="--release -j 7" bash scripts/signoff.sh` for each level on the build of
 run 15's clean-checkout `make signoff`, ran at commit `6130421`, which differs from it only in
 records and documents. They gave `SIGNOFF PASS` at both levels (30 passed each, every figure
