@@ -157,9 +157,9 @@ Each finished draw has a generated record in ``runs/drc_windows/NAME-id/seed-*.t
 SHA-256 and geometry digest, inputs, windows judged, markers, time), written by
 ``scripts/drc_windows.py --record``; ``--records`` recomputes the coverage from them, ``--gds``
 counts only records of that file's geometry, and ``--all`` fails while any window is unjudged.
-The records of run 14's seven draws reproduce its figures. This run added three draws, run
+The records of run 14's seven draws reproduce its figures. This run added six draws, run
 three at a time at four threads with only the listing runs (one to three at one thread) beside
-them:
+them, and none beside a whole sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -179,31 +179,38 @@ them:
      - 0
      - 4,842
    * - ``baskunchak_fec-id``
+     - 22
+     - 15
+     - 54
+     - 157
+     - 0
+     - 2,427
+   * - ``baskunchak_fec-id``
      - 3
      - 15
-     - 52
-     - 155
+     - 29
+     - 186
      - 0
      - 2,661
    * - ``baskunchak_fec-id``
      - 5
      - 14
-     - 31
-     - 186
+     - 18
+     - 204
      - 0
      - 3,240
    * - ``baskunchak_fec-id``
      - 6
      - 14
-     - 22
-     - 208
+     - 16
+     - 220
      - 0
      - 3,292
    * - ``baskunchak_fec-id``
      - default
      - 14 (sign-off)
-     - 11
-     - 219
+     - 7
+     - 227
      - 0
      - 4,798
    * - ``baskunchak_fec_l18-id``
@@ -214,36 +221,50 @@ them:
      - 0
      - 2,790
    * - ``baskunchak_fec_l18-id``
+     - 12
+     - 15
+     - 60
+     - 168
+     - 0
+     - 2,551
+   * - ``baskunchak_fec_l18-id``
+     - 24
+     - 15
+     - 33
+     - 201
+     - 0
+     - 2,583
+   * - ``baskunchak_fec_l18-id``
      - 4
      - 14
-     - 53
-     - 161
+     - 21
+     - 222
      - 0
      - 3,428
    * - ``baskunchak_fec_l18-id``
      - 7
      - 15
-     - 37
-     - 198
+     - 24
+     - 246
      - 0
      - 2,784
    * - ``baskunchak_fec_l18-id``
      - 8
      - 14
-     - 26
-     - 224
+     - 16
+     - 262
      - 0
      - 3,342
    * - ``baskunchak_fec_l18-id``
      - default
      - 14 (sign-off)
-     - 18
-     - 242
+     - 8
+     - 270
      - 0
      - 4,812
 
 The order is that of ``scripts/drc_windows.py --records runs/drc_windows/NAME-id/seed-*.txt``,
-which counts each record's windows against those before it. A draw at four threads took 44 to
+which counts each record's windows against those before it. A draw at four threads took 40 to
 47 minutes with two others beside it (this run) and 54 to 81 minutes in run 14, which had more
 beside it.
 
@@ -253,6 +274,12 @@ at ``baskunchak_fec`` and 22.15, 22.16, 24.18 and 24.19 at the grade. Of the lis
 while 12, 16, 26, 30 and 32 take 24.18 and 18 and 27 take 24.19. The plan leaves 141 and 162
 windows that no listed seed takes: the die's edges and the macros' rows, which the draws seldom
 reach.
+
+After the release runs, seed 22 was drawn at ``baskunchak_fec`` and seeds 12 and 24 at the grade
+(40 to 43 minutes each, the three side by side). Every patch window of ``baskunchak_fec-id`` is
+now judged (12 of 12), and 12 of 14 at the grade (22.15 and 24.19 open); the records judge 227
+of 513 and 270 of 540 windows, with no judged marker. With 41 and 39 seeds listed (up to 44 and
+41), 120 and 142 windows are listed by none.
 
 Sign-off of the changed blocks
 ------------------------------
