@@ -279,7 +279,7 @@ After the release runs, seed 22 was drawn at ``baskunchak_fec`` and seeds 12 and
 (40 to 43 minutes each, the three side by side). Every patch window of ``baskunchak_fec-id`` is
 now judged (12 of 12), and 12 of 14 at the grade (22.15 and 24.19 open); the records judge 227
 of 513 and 270 of 540 windows, with no judged marker. With 41 and 39 seeds listed (up to 44 and
-41), 120 and 142 windows are listed by none.
+41), 120 and 142 windows are listed by none; with seeds listed up to 51 and 48, 99 and 124.
 
 Sign-off of the changed blocks
 ------------------------------
