@@ -282,8 +282,8 @@ the status says "to be run", the covering run has not been made yet.
        judged.
      - the window count script, with every window crossed by a rerouted net judged and no
        marker in them
-     - open: 12 of 12 windows judged at ``baskunchak_fec`` and 12 of 14 at the grade, no
-       marker (run 15; 11 of 12 and 10 of 14 in run 14; ``signoff/pending``)
+     - closed (run 15): 12 of 12 windows judged at ``baskunchak_fec`` and 14 of 14 at the
+       grade, no judged marker; the pending row left
    * - E5
      - The rule reports read the timing-repair stage's database (``build/eco``), the views, skew
        and memory gate checks read ``final``, and the scan shift run reads the final netlist.
@@ -345,6 +345,6 @@ The status names the run that answers each.
      - ``scripts/drc_windows.py --all --records``, which must show 513 of 513 and 540 of 540
        windows judged with no judged marker
      - open (run 15): the step ``drc_coverage`` of the changed block's sign-off fails
-       at both levels; the records judge 227 of 513 and 270 of 540 windows (six and seven
+       at both levels; the records judge 227 of 513 and 288 of 540 windows (six and nine
        draws; 219 and 242 at the release runs), with no judged marker; ``signoff/pending``
        (``id_drc_windows``)

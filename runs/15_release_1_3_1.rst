@@ -157,9 +157,9 @@ Each finished draw has a generated record in ``runs/drc_windows/NAME-id/seed-*.t
 SHA-256 and geometry digest, inputs, windows judged, markers, time), written by
 ``scripts/drc_windows.py --record``; ``--records`` recomputes the coverage from them, ``--gds``
 counts only records of that file's geometry, and ``--all`` fails while any window is unjudged.
-The records of run 14's seven draws reproduce its figures. This run added six draws, run
-three at a time at four threads with only the listing runs (one to three at one thread) beside
-them, and none beside a whole sign-off:
+The records of run 14's seven draws reproduce its figures. This run added eight draws, run
+three at a time at four threads (the last two, two at a time) with only the listing runs (one to
+three at one thread) beside them, and none beside a whole sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -228,38 +228,52 @@ them, and none beside a whole sign-off:
      - 0
      - 2,551
    * - ``baskunchak_fec_l18-id``
+     - 18
+     - 15
+     - 32
+     - 200
+     - 0
+     - 2,759
+   * - ``baskunchak_fec_l18-id``
+     - 22
+     - 15
+     - 28
+     - 228
+     - 0
+     - 2,761
+   * - ``baskunchak_fec_l18-id``
      - 24
      - 15
-     - 33
-     - 201
+     - 18
+     - 246
      - 0
      - 2,583
    * - ``baskunchak_fec_l18-id``
      - 4
      - 14
-     - 21
-     - 222
+     - 10
+     - 256
      - 0
      - 3,428
    * - ``baskunchak_fec_l18-id``
      - 7
      - 15
-     - 24
-     - 246
+     - 14
+     - 270
      - 0
      - 2,784
    * - ``baskunchak_fec_l18-id``
      - 8
      - 14
-     - 16
-     - 262
+     - 14
+     - 284
      - 0
      - 3,342
    * - ``baskunchak_fec_l18-id``
      - default
      - 14 (sign-off)
-     - 8
-     - 270
+     - 4
+     - 288
      - 0
      - 4,812
 
@@ -280,6 +294,10 @@ After the release runs, seed 22 was drawn at ``baskunchak_fec`` and seeds 12 and
 now judged (12 of 12), and 12 of 14 at the grade (22.15 and 24.19 open); the records judge 227
 of 513 and 270 of 540 windows, with no judged marker. With 41 and 39 seeds listed (up to 44 and
 41), 120 and 142 windows are listed by none; with seeds listed up to 51 and 48, 99 and 124.
+Seeds 22 and 18 at the grade then judged 22.15 and 24.19 (46 minutes each, the two side by
+side): every patch window is judged at both levels (12 of 12, 14 of 14), the row
+``id_patch_windows`` left ``signoff/pending``, and the grade's records judge 288 of 540
+windows over nine draws, with no judged marker.
 
 Sign-off of the changed blocks
 ------------------------------

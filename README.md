@@ -31,10 +31,10 @@ with no pending row on any of the command's checks (run 15). Release 1.2 (commit
 **Open.** DRC over the whole die of the changed blocks. The sign-off's DRC judges about a fifth
 of the die's 10 um windows in a run, with no judged marker in any run so far; the project's step
 `drc_coverage` asks that the committed draws of the command judge every window, and fails:
-the records judge 227 of the 513 windows of `baskunchak_fec-id` (six draws) and 270 of the 540
-of `baskunchak_fec_l18-id` (seven draws); every window that the change's nets cross is judged at
-`baskunchak_fec` (12 of 12), and 12 of 14 at the grade. When the release runs were made, the
-figures were 219, 242, 11 and 10. The rows `id_patch_windows` and `id_drc_windows` of `signoff/pending` carry the figures, and the draws go
+the records judge 227 of the 513 windows of `baskunchak_fec-id` (six draws) and 288 of the 540
+of `baskunchak_fec_l18-id` (nine draws); every window that the change's nets cross is judged at
+both levels (12 of 12, 14 of 14). When the release runs were made, the
+figures were 219, 242, 11 and 10. The row `id_drc_windows` of `signoff/pending` carries the figures, and the draws go
 on (runs/15_release_1_3_1.rst, DRC draws). Every other own check passes on the changed blocks.
 
 Timing and power through the memories rest on their typical-only views and are estimates there.
@@ -103,7 +103,7 @@ doc/integration.rst).
 | SLVT share | at most 32% | 5.1% | 14, own check |
 | signal layers M1-M7, power M8-M9; reserved tracks, clock trunks, padding | as stated; 0, 0, 0 | routing check passes; 0, 0, 0 | 14, rule reports |
 | static IR drop, worst rail | 2% | 1.21% (40 um bump checkerboard) | 14 |
-| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass; 270 of 540 windows judged over 7 draws, 12 of the 14 that the change's nets cross | 15, DRC draws |
+| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass; 288 of 540 windows judged over 9 draws, all 14 that the change's nets cross | 15, DRC draws |
 | power at the workload | at most 48 mW | 38.9 mW (sixteen copies 0.62 W), 29.2 mW in the memories | 14 |
 | coverage | 90% lines and branches | 99.8% lines, 98.7% branches | 14 |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 90% | 14 |
