@@ -344,7 +344,8 @@ The status names the run that answers each.
        generated record in ``runs/drc_windows``, from which the coverage is recomputed.
      - ``scripts/drc_windows.py --all --records``, which must show 513 of 513 and 540 of 540
        windows judged with no judged marker
-     - open (run 15): the step ``drc_coverage`` of the changed block's sign-off fails
-       at both levels; the records judge 227 of 513 and 288 of 540 windows (six and nine
-       draws; 219 and 242 at the release runs), with no judged marker; ``signoff/pending``
-       (``id_drc_windows``)
+     - open (run 16): the step ``drc_coverage`` of the changed block's sign-off fails
+       at both levels; the records judge 346 of 513 and 362 of 540 windows (18 and 17
+       draws; 219 and 242 at the release runs of run 15), with no judged marker; seeds 1 to
+       100 are listed, 35 and 48 windows are taken by none of them, and the other 132 and 130
+       need 47 and 52 more draws; ``signoff/pending`` (``id_drc_windows``)

@@ -290,3 +290,13 @@ figure was not measured. The record of each run is the file named in the first c
      - 0 judged markers; the same windows
      - 50,429, 58,424
      - 8,303, 9,504
+   * - :doc:`16_drc_draws`
+     - DRC draws of run 15's changed blocks, seeds listed to 100 (b5843e4)
+     - 20 draws of ``--only drc``; no whole sign-off; drc_coverage still fails
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 judged markers; 346 of 513 and 362 of 540 windows judged over 18 and 17 draws; 35 and 48 taken by no seed from 1 to 100
+     - \-
+     - \-

@@ -31,11 +31,13 @@ with no pending row on any of the command's checks (run 15). Release 1.2 (commit
 **Open.** DRC over the whole die of the changed blocks. The sign-off's DRC judges about a fifth
 of the die's 10 um windows in a run, with no judged marker in any run so far; the project's step
 `drc_coverage` asks that the committed draws of the command judge every window, and fails:
-the records judge 227 of the 513 windows of `baskunchak_fec-id` (six draws) and 288 of the 540
-of `baskunchak_fec_l18-id` (nine draws); every window that the change's nets cross is judged at
-both levels (12 of 12, 14 of 14). When the release runs were made, the
-figures were 219, 242, 11 and 10. The row `id_drc_windows` of `signoff/pending` carries the figures, and the draws go
-on (runs/15_release_1_3_1.rst, DRC draws). Every other own check passes on the changed blocks.
+the records judge 346 of the 513 windows of `baskunchak_fec-id` (18 draws) and 362 of the 540
+of `baskunchak_fec_l18-id` (17 draws); every window that the change's nets cross is judged at
+both levels (12 of 12, 14 of 14). Seeds 1 to 100 are listed at both levels: 35 and 48 windows,
+on and next to the die's edges and in the memories' rows, are taken by none of them and stay
+unjudged with that figure; the other 132 and 130 need 47 and 52 more draws (runs/16_drc_draws.rst).
+When the release runs were made, the figures were 219, 242, 11 and 10 (run 15). The row
+`id_drc_windows` of `signoff/pending` carries the figures, and the draws go on. Every other own check passes on the changed blocks.
 
 Timing and power through the memories rest on their typical-only views and are estimates there.
 
@@ -58,13 +60,15 @@ Timing and power through the memories rest on their typical-only views and are e
 | signal layers M1-M7, power M8-M9 | as stated | routing check passes | 14 |
 | reserved M6/M7 tracks, clock trunks on M5-M6, padding | 0, 0, 0 | 0, 0, 0 | 14, rule reports |
 | static IR drop, worst rail | 2% | 0.64% (40 um bump checkerboard) | 14 |
-| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass; 227 of 513 windows judged over 6 draws, all 12 that the change's nets cross | 15, DRC draws |
+| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass; 346 of 513 windows judged over 18 draws, all 12 that the change's nets cross | 16 |
 | power at the workload | at most 48 mW | 39.2 mW, 29.3 mW of it in the memories | 14 |
 | coverage | 90% lines and branches | 99.8% lines, 98.9% branches | 14 |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 90% | 14 |
 | scan | 16 chains, each in one domain | 16 chains shift clean in the netlist simulation; spare flops in none | 14, own check |
 
-"15" is `make signoff SIGNOFF_ARGS=--record` from fresh clones of commit `d0a8826` and the
+"16" is the command's DRC draws (`--only drc --seed N`) of run 15's build of the changed blocks,
+with every seed from 1 to 100 listed (runs/16_drc_draws.rst); its figures are those of the records in
+`runs/drc_windows` at commit `b5843e4`. "15" is `make signoff SIGNOFF_ARGS=--record` from fresh clones of commit `d0a8826` and the
 release runs on that build (runs/15_release_1_3_1.rst): the bases rebuilt to the same routed DEFs,
 the `ID` change made on them to the same changed DEFs, and the changed blocks signed off
 (`SIGNOFF PASS`) with every figure of the report equal to run 14's. "14" is the same target at
@@ -103,13 +107,13 @@ doc/integration.rst).
 | SLVT share | at most 32% | 5.1% | 14, own check |
 | signal layers M1-M7, power M8-M9; reserved tracks, clock trunks, padding | as stated; 0, 0, 0 | routing check passes; 0, 0, 0 | 14, rule reports |
 | static IR drop, worst rail | 2% | 1.21% (40 um bump checkerboard) | 14 |
-| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass; 288 of 540 windows judged over 9 draws, all 14 that the change's nets cross | 15, DRC draws |
+| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass; 362 of 540 windows judged over 17 draws, all 14 that the change's nets cross | 16 |
 | power at the workload | at most 48 mW | 38.9 mW (sixteen copies 0.62 W), 29.2 mW in the memories | 14 |
 | coverage | 90% lines and branches | 99.8% lines, 98.7% branches | 14 |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 90% | 14 |
 | scan | 16 chains, each in one domain | 16 chains shift clean in the netlist simulation | 14, own check |
 
-"15" and "14" are the grade's parts of those runs. Timing and power through the memories rest on their typical
+"16", "15" and "14" are the grade's parts of those runs. Timing and power through the memories rest on their typical
 views and are estimates. The grade's mutant 13 (bit 12 of the flip sum) is killed since release
 1.3 by a codeword of the limit set whose columns flip whole, 10,880 flips in one decode
 (runs/13_spare_base.rst); 102 and 108 survive as for `baskunchak_fec`. Over three DRC draws of
