@@ -173,6 +173,11 @@ Lane input
 A word is transferred in each ``clk_lane`` cycle with ``lane_valid`` high. A codeword is the word
 with ``lane_sof`` and the 509 words after it.
 
+A lane period shorter than the one given under `Ports`_ is outside the specification. Down
+to 4.8 ns with ``CHIEN_WIDTH = 64``, or 5.4 ns with 32, codewords that find no free frame
+store are dropped as in the table below, and each record carries the figures of its
+codeword. A faster lane is not supported.
+
 .. list-table::
    :header-rows: 1
 
@@ -187,7 +192,7 @@ with ``lane_sof`` and the 509 words after it.
    * - a codeword completes while no frame store was free at its ``lane_sof``
      - dropped and counted; it takes a sequence number
    * - a word in the cycle in which ``rst_lane_n`` or ``rst_core_n`` is asserted or released
-     - discarded with the partial codeword; words of the first few lane cycles after ``rst_core_n`` is released may be discarded too (:doc:`plan_datapath` gives the bound); the next codeword starts at a ``lane_sof`` taken after both resets are released
+     - discarded with the partial codeword, which counts no framing error. Words of the first few lane cycles after the release of ``rst_core_n``, or of ``rst_lane_n`` when it is released after ``rst_core_n``, may be discarded too (:doc:`plan_datapath` gives the bound). The next codeword starts at a ``lane_sof`` taken after both resets are released
 
 Payload
 -------
@@ -215,7 +220,7 @@ dropped at a full FIFO.
      - meaning
    * - 15:0
      - sequence
-     - codeword number since the core reset, counting dropped codewords
+     - codeword number since the core reset, from 0, counting dropped codewords
    * - 20:16
      - iterations
      - LDPC iterations run
@@ -271,7 +276,7 @@ A ring word is ``{type[1:0], hop[5:0], address[7:0], data[31:0]}``, with ``type`
    * - 01
      - write request
    * - 10
-     - response; ``data`` holds the register value after the access
+     - response; ``data`` holds the register value after the access (for ``HIST_READ_CLEAR``, the count before the clear)
    * - 11
      - error response; ``hop`` is zero, ``address`` is the request's and ``data`` is zero
 
@@ -291,7 +296,7 @@ arrives with ``hop`` zero is for this node:
    * - core domain in reset
      - an error response leaves in the request's own slot
    * - the core domain is reset while the request is in progress
-     - an error response leaves in the first empty slot; the access may or may not have been made
+     - an error response leaves in the first empty slot, and the access may or may not have been made, except that a completed access whose response waits for a slot keeps its response
    * - ``rst_ring_n`` asserted while the request is in progress
      - the request is abandoned and no response is sent
 

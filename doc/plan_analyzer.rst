@@ -32,9 +32,10 @@ Records leave through two registers on the free clock:
   whenever it is empty or ``rec_ready`` is high, so ``rec_ready`` is its load enable with no flop
   in between (review item R3).
 
-The FIFO therefore holds up to 258 records, 256 in the macro and one in each register, and
-drains at one record every three cycles at most. ``STATUS`` bits 16:8 show the level of the
-macro alone.
+The FIFO therefore holds up to 258 records, 256 in the macro and one in each register. While
+``rec_ready`` is high it drains one record every three cycles, and a record written in the
+cycle in which a read would be issued delays that read by one cycle. ``STATUS`` bits 16:8 show
+the level of the macro alone.
 
 Histogram
 ~~~~~~~~~

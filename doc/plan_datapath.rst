@@ -75,8 +75,10 @@ Words lost at a reset
      - the partial codeword, and every word up to about four ``clk_lane`` cycles after its release
    * - ``rst_core_n`` twice within about 40 core cycles
      - up to about seven ``clk_lane`` cycles after the second release
+   * - ``rst_lane_n`` released after ``rst_core_n``
+     - up to about five ``clk_lane`` cycles after the lane release
 
-The last two figures come from the synchronizer latency of the handshake in both
+The last three figures come from the synchronizer latency of the handshake in both
 directions. A ``lane_sof`` in that window is lost, and its codeword is not counted, since it
 comes before the first sof after the reset.
 
