@@ -81,23 +81,23 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/l8"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=framing:cut_records",
-      "+test=lane_reset",
-      "+test=core_reset:lane_core_reset",
-      "+test=idle_reset",
-      "+test=ring_reset",
-      "+test=ring:ring_core_reset",
-      "+test=record_full",
-      "+test=drops:drop_records",
-      "+test=core_reset +seed=2 +lane_ns=6.1 +ring_ns=12.9",
-      "+test=ring:ring_core_reset +seed=3 +ring_ns=7.3",
-      "+test=lane_reset:lane_core_reset +seed=4 +lane_ns=5.2"
+      "+test=workload +cases=tests/cases/l8",
+      "+test=framing:cut_records +cases=tests/cases/l8",
+      "+test=lane_reset +cases=tests/cases/l8",
+      "+test=core_reset:lane_core_reset +cases=tests/cases/l8",
+      "+test=idle_reset +cases=tests/cases/l8",
+      "+test=ring_reset +cases=tests/cases/l8",
+      "+test=ring:ring_core_reset +cases=tests/cases/l8",
+      "+test=record_full +cases=tests/cases/l8",
+      "+test=drops:drop_records +cases=tests/cases/l8",
+      "+test=core_reset +seed=2 +lane_ns=6.1 +ring_ns=12.9 +cases=tests/cases/l8",
+      "+test=ring:ring_core_reset +seed=3 +ring_ns=7.3 +cases=tests/cases/l8",
+      "+test=lane_reset:lane_core_reset +seed=4 +lane_ns=5.2 +cases=tests/cases/l8"
     ]
   },
   "spec": "doc/plan.rst",

@@ -100,13 +100,16 @@ one-column schedule) covers the following:
 - Codewords with 0, 10 and 40 channel errors decode back to the sent information.
 - BCH corrects 1, 2 and 3 errors (20 patterns each, the end positions included), and flags a
   4-error pattern whose locator has a root inside the word, leaving that word unchanged.
+- BCH flags the 4-error pattern at bits 791, 1,186, 10,664 and 13,053, whose syndromes give
+  ``D = 0`` with ``S5 != S1^5``, and leaves the word unchanged.
 - The decoder agrees with a slow cycle-level model that moves an explicit ring and holds the
   flips in a register for one cycle, over three iterations at two settings.
 
 With ``--plant-fault one-cycle`` the decoder makes flips visible to the next step's reads, and
 the self-check must then fail; it does, at the setting with channel weight 1. With
 ``--plant-fault correct-failed`` the BCH decoder inverts the roots of a failed word, and the
-self-check fails on the 4-error pattern.
+self-check fails on the 4-error pattern. With ``--plant-fault d-zero-single`` the decoder takes
+``σ = 1 + S1 x`` whenever ``D = 0``, and the self-check fails on the pattern with ``D = 0``.
 
 The decoder keeps the syndrome by block row rather than by ring position. A time slot is one
 cycle (a pair with ``COLS_PER_CYCLE = 2``, a column with 1, plus the idle cycle). Every slot
@@ -119,8 +122,8 @@ change any result.
 We took the following decisions where the specification leaves room:
 
 - After iteration ``L`` no further step runs. We added this sentence to the schedule.
-- A BCH word whose syndromes are not all zero while ``σ = 1`` (``S1 = S3 = 0``, ``S5 != 0``) fails.
-  The failure rule previously let such a word pass uncorrected, and we added the case.
+- A BCH word whose syndromes are not all zero while ``σ = 1`` fails. This covers
+  ``S1 = S3 = 0`` with ``S5 != 0``, and ``D = 0`` with ``S5 != S1^5``.
 - The BCH count of a word is the number of bits inverted: the number of roots for a word that
   does not fail, and zero for a word that fails.
 - Corrections count the decisions that differ from the received bits over all 32,640 bits,
@@ -142,6 +145,13 @@ every payload bit position is corrected several times, and BCH errors in the fir
 bits of both words. The ``limit`` set is decoded at ``CONTROL`` 28 (taken as the maximum) with
 channel weights 0, 10, 0, 9 and then 0, and holds two codewords that run to the limit. The
 ``noise`` set holds random received words decoded for one iteration at weight 15.
+
+The testbench reads each level's sets from a folder of its own: ``tests/cases/l8`` for
+``baskunchak_fec`` and ``tests/cases/l18`` for the grade, both written with ``--bch-d-zero``.
+That option appends two codewords to the workload, each with the 4-error pattern of ``D = 0``
+above in one BCH word (0, then 1), inverted before the LDPC parity is computed, so that the
+LDPC decoder leaves it and the BCH word must fail. The sets directly under ``tests/cases`` are
+those of release 1.0, without the option, and no run of the testbench reads them.
 
 With the default channel weights the decoder converges up to about 60 to 80 channel errors
 per codeword, which is a raw bit error rate near ``2 x 10^-3``. At two columns a cycle its

@@ -101,9 +101,11 @@ def gf2_poly_multiply(x, y):
 
 
 class BchCode:
-    def __init__(self, correct_failed=False):
-        # correct_failed inverts the roots of a failed word too, to show the self-check failing
+    def __init__(self, correct_failed=False, d_zero_single=False):
+        # correct_failed inverts the roots of a failed word too, and d_zero_single takes
+        # sigma = 1 + S1 x whenever D = 0, to show the self-check failing
         self.correct_failed = correct_failed
+        self.d_zero_single = d_zero_single
         self.field = GaloisField()
         self.generator = 1
         for j in (1, 3, 5):
@@ -142,6 +144,11 @@ class BchCode:
         s1_cubed = f.multiply(f.multiply(s1, s1), s1)
         d = s1_cubed ^ s3
         if d == 0:
+            # A single error at S1 also gives S5 = S1^5, and no other pattern of at most three
+            # errors has D = 0. Any other S5 gets sigma = 1, so that the word fails.
+            s1_fifth = f.multiply(f.multiply(s1_cubed, s1), s1)
+            if s5 != s1_fifth and not self.d_zero_single:
+                return 0, 0, 0
             return s1, 0, 0
         numerator = f.multiply(f.multiply(s1, s1), s3) ^ s5
         sigma2 = f.divide(numerator, d)
@@ -250,10 +257,11 @@ class Decoder:
     def __init__(self, table_path=DEFAULT_TABLE, cols_per_cycle=2, planted_fault=None):
         # planted_fault "one-cycle" lands flips before the next slot's reads, to show the
         # self-check failing on a wrong schedule; "correct-failed" inverts the roots of a failed
-        # BCH word
+        # BCH word, and "d-zero-single" takes a single error whenever D = 0
         self.planted_fault = planted_fault
         self.ldpc = LdpcCode(table_path)
-        self.bch = BchCode(correct_failed=planted_fault == "correct-failed")
+        self.bch = BchCode(correct_failed=planted_fault == "correct-failed",
+                           d_zero_single=planted_fault == "d-zero-single")
         self.cols_per_cycle = cols_per_cycle
         self.slots = []
         for columns in step_columns(cols_per_cycle):
@@ -368,6 +376,11 @@ def bits_to_words(bits, word_count):
 
 
 # SELF-CHECK
+# Four errors in a BCH word with D = 0 and S5 != S1^5, which no pattern of three errors or fewer
+# explains
+D_ZERO_ERRORS = (791, 1186, 10664, 13053)
+
+
 def ring_reference(ldpc, received, settings, cols_per_cycle):
     """Slow cycle-level decode with an explicit moving ring and flip registers, for cross-checking."""
     control, weight0, weight1, weight2 = settings
@@ -520,6 +533,17 @@ def self_check(table_path, cols_per_cycle, seed, planted_fault=None):
     expect(bch.roots_found(word) > 0 and fail and count == 0 and np.array_equal(corrected, word),
            "BCH flags the 4-error pattern %s and leaves the word unchanged (%d roots found)"
            % (sorted(four.tolist()), bch.roots_found(word)))
+    word = information[:BCH_LENGTH].copy()
+    word[list(D_ZERO_ERRORS)] ^= 1
+    s1, s3, s5 = bch.syndromes(word)
+    s1_cubed = bch.field.multiply(bch.field.multiply(s1, s1), s1)
+    s1_fifth = bch.field.multiply(bch.field.multiply(s1_cubed, s1), s1)
+    corrected, count, fail = bch.decode(word)
+    expect((s1, s3, s5, s1_cubed, s1_fifth) == (0x2b5c, 0x306d, 0x37a2, 0x306d, 0x15b0)
+           and fail and count == 0 and np.array_equal(corrected, word),
+           "BCH flags the 4-error pattern %s with S1 = 0x%04x, S3 = S1^3 = 0x%04x, S5 = 0x%04x and "
+           "S1^5 = 0x%04x, and leaves the word unchanged (count %d)"
+           % (list(D_ZERO_ERRORS), s1, s3, s5, s1_fifth, count))
     expect(bch.locator(0, 0, 1) == (0, 0, 0),
            "S1 = S3 = 0 with S5 != 0 gives sigma = 1, which the failure rule flags")
 
@@ -536,9 +560,10 @@ def main():
     parser.add_argument("--table", default=str(DEFAULT_TABLE))
     parser.add_argument("--cols", type=int, choices=(1, 2), default=2)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--plant-fault", choices=("one-cycle", "correct-failed"),
-                        help="decode with flips visible one cycle later instead of two, or "
-                             "correct failed BCH words; the self-check must then fail")
+    parser.add_argument("--plant-fault", choices=("one-cycle", "correct-failed", "d-zero-single"),
+                        help="decode with flips visible one cycle later instead of two, correct "
+                             "failed BCH words, or take sigma = 1 + S1 x whenever D = 0; the "
+                             "self-check must then fail")
     arguments = parser.parse_args()
     if arguments.self_check:
         result = self_check(arguments.table, arguments.cols, arguments.seed, arguments.plant_fault)

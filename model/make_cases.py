@@ -45,6 +45,11 @@ def decode_cycles(iterations, cols):
     return 150 + 128 * iterations
 
 
+# Codewords of the workload with four errors in BCH word 0 or 1 that give D = S1^3 + S3 = 0 and
+# S5 != S1^5. A decoder that takes a single error whenever D = 0 inverts bit 11,218 of that word,
+# which is no error.
+D_ZERO_NAMES = ("bch D=0 word 0 fails", "bch D=0 word 1 fails")
+
 # Codewords of the workload whose BCH words carry three errors each, placed so that every bit
 # position of a payload word is corrected nine times, with all three locator terms in use. Each
 # of their 192 locators is also evaluated at 15,296 positions that are not roots.
@@ -216,7 +221,17 @@ def bch_spread(library, source, count):
         bch_placed(library, source, "bch spread %d" % c, positions, c % 4)
 
 
-def build_workload(decoder, seed, settings, without_heavy=False):
+def bch_d_zero(library, source, word):
+    """Four errors in BCH word 0 or 1 with D = 0 and S5 != S1^5, before LDPC encoding, no channel error."""
+    information = source.information()
+    corrupted = information.copy()
+    corrupted[word * model.BCH_LENGTH + np.array(model.D_ZERO_ERRORS)] ^= 1
+    received = source.channel(corrupted, 0)
+    counts = ["4F" if w == word else "0" for w in range(2)]
+    return library.add(D_ZERO_NAMES[word], received, "0+" + "+".join(counts), information)
+
+
+def build_workload(decoder, seed, settings, without_heavy=False, d_zero=False):
     library = Library(decoder, settings)
     source = Source(decoder, seed, SET_NUMBERS["workload"])
     noisy(library, source, "clean", 0)
@@ -246,7 +261,39 @@ def build_workload(decoder, seed, settings, without_heavy=False):
     bch_placed(library, source, "bch 3+4 word 1 fails", [(0, 64 * 17 + 1), (0, 64 * 17 + 30), (0, 64 * 17 + 62)],
                3, fail_words=(1,))
     bch_spread(library, source, BCH_SPREAD_CODEWORDS)
+
+    # Appended, so that the codewords before them stay as released
+    if d_zero:
+        bch_d_zero(library, source, 0)
+        bch_d_zero(library, source, 1)
     return library
+
+
+def check_d_zero(library, bch):
+    """Each D = 0 codeword must leave the engine unchanged and fail in its own BCH word alone."""
+    problems = []
+    entries = [entry for entry in library.entries if entry["name"] in D_ZERO_NAMES]
+    if [entry["name"] for entry in entries] != list(D_ZERO_NAMES):
+        return ["the workload does not hold the codewords %s" % " and ".join(D_ZERO_NAMES)]
+    f = bch.field
+    for word, entry in enumerate(entries):
+        figures = entry["figures"]
+        information = entry["received"][:model.INFO_BITS]
+        failing = information[word * model.BCH_LENGTH:(word + 1) * model.BCH_LENGTH]
+        s1, s3, s5 = bch.syndromes(failing)
+        s1_cubed = f.multiply(f.multiply(s1, s1), s1)
+        s1_fifth = f.multiply(f.multiply(s1_cubed, s1), s1)
+        if not (s1 != 0 and s1_cubed == s3 and s5 != s1_fifth):
+            problems.append("%s: BCH word %d has S1 = 0x%04x, S3 = 0x%04x, S5 = 0x%04x, where S1 != 0, "
+                            "S3 = S1^3 and S5 != S1^5 are needed" % (entry["name"], word, s1, s3, s5))
+        other = 1 - word
+        if not (figures["iterations"] == 1 and figures["converged"] and figures["flips"] == 0
+                and figures["bch%d_fail" % word] and figures["bch%d_count" % word] == 0
+                and not figures["bch%d_fail" % other] and figures["bch%d_count" % other] == 0
+                and np.array_equal(entry["payload"], information)):
+            problems.append("%s does not converge in one iteration without flips and leave its payload "
+                            "unchanged, failed in BCH word %d alone" % (entry["name"], word))
+    return problems
 
 
 def build_short(decoder, seed, settings):
@@ -294,7 +341,7 @@ def check_workload(library, cols):
                             "converging one (%d iterations) decode in %d cycles, within two 4.8 ns lane slots "
                             "(%.0f cycles)" % (run, slowest, cycles, 2 * slot))
 
-    failing = ("limit, unconverged", "bch 4+0 injected", "bch 3+4 word 1 fails")
+    failing = ("limit, unconverged", "bch 4+0 injected", "bch 3+4 word 1 fails") + D_ZERO_NAMES
     for entry in library.entries:
         f = entry["figures"]
         if entry["name"] not in failing and not entry["recovered"]:
@@ -391,6 +438,21 @@ property of the code, and ``python3 model/check_code.py --self-test`` requires e
 its own check.
 """
 
+D_ZERO_TEXT = """
+The workload set ends with two codewords that ``--bch-d-zero`` adds. Before the LDPC parity was
+computed, bits 791, 1186, 10664 and 13053 of BCH word 0 were inverted in the first and the same
+bits of BCH word 1 in the second, and neither has a channel error. The LDPC decoder therefore
+stops after one iteration without a flip. The BCH word has ``S1 = 0x2b5c``,
+``S3 = S1^3 = 0x306d`` and ``S5 = 0x37a2``, which differs from ``S1^5 = 0x15b0``, so no pattern
+of three errors or fewer explains it and the word must fail. The expected payload keeps its
+four errors, and the record shows the word's failure bit with a count of zero.
+"""
+
+D_ZERO_RELEASED = """
+Apart from these two codewords the sets equal those of ``tests/cases``, which are unchanged
+since release 1.0.
+"""
+
 
 def build_noise(decoder, seed):
     """Received words of random bits, about half of the 2,048 checks unsatisfied."""
@@ -418,16 +480,23 @@ def main():
     parser.add_argument("--out", default=str(REPOSITORY / "tests" / "cases"))
     # To see the checks fail: the workload without its heavy converging codeword
     parser.add_argument("--without-heavy", action="store_true")
+    parser.add_argument("--bch-d-zero", action="store_true",
+                        help="end the workload set with two codewords whose BCH word 0 or 1 has four "
+                             "errors with D = 0 and S5 != S1^5")
     arguments = parser.parse_args()
+    out = Path(arguments.out)
+    if arguments.bch_d_zero and out.resolve() == REPOSITORY / "tests" / "cases":
+        parser.error("--bch-d-zero needs --out, because the sets in tests/cases stay as released")
 
     start = time.time()
     decoder = model.Decoder(cols_per_cycle=arguments.cols)
     settings = model.DEFAULT_SETTINGS[arguments.cols]
-    out = Path(arguments.out)
 
-    workload = build_workload(decoder, arguments.seed, settings, arguments.without_heavy)
+    workload = build_workload(decoder, arguments.seed, settings, arguments.without_heavy, arguments.bch_d_zero)
     workload.summary("workload")
     problems = check_workload(workload, arguments.cols)
+    if arguments.bch_d_zero:
+        problems += check_d_zero(workload, decoder.bch)
 
     short = build_short(decoder, arguments.seed, settings)
     short.summary("short")
@@ -448,7 +517,13 @@ def main():
     noise.write(out / "noise")
     relative = os.path.relpath(out.resolve(), REPOSITORY)
     option = "" if relative == os.path.join("tests", "cases") else " --out " + relative
+    if arguments.bch_d_zero:
+        option = " --bch-d-zero" + option
     text = README.format(cols=arguments.cols, seed=arguments.seed, out=option)
+    if arguments.bch_d_zero:
+        text += D_ZERO_TEXT
+        if arguments.cols == 1:
+            text += D_ZERO_RELEASED
     (out / "README.rst").write_text(text + (TABLES if option == "" else ""))
     count = len(workload.entries) + len(short.entries) + len(limit.entries) + len(noise.entries)
     print("wrote %s: %d codewords in %.1f s" % (out, count, time.time() - start))

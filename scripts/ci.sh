@@ -32,11 +32,14 @@ expect_fail() {
   ! "$@"
 }
 
+# Release 1.0's sets, then each level's sets with the two BCH words of D = 0
 regenerate_cases() {
-  rm -rf "$out/cases" "$out/cases_l18"
+  rm -rf "$out/cases" "$out/cases_l8" "$out/cases_l18"
   python3 model/make_cases.py --out "$out/cases" &&
-  diff -r -x README.rst -x '*table.json' -x l18 "$out/cases" tests/cases &&
-  python3 model/make_cases.py --cols 2 --out "$out/cases_l18" &&
+  diff -r -x README.rst -x '*table.json' -x l8 -x l18 "$out/cases" tests/cases &&
+  python3 model/make_cases.py --bch-d-zero --out "$out/cases_l8" &&
+  diff -r -x README.rst "$out/cases_l8" tests/cases/l8 &&
+  python3 model/make_cases.py --cols 2 --bch-d-zero --out "$out/cases_l18" &&
   diff -r -x README.rst "$out/cases_l18" tests/cases/l18
 }
 
@@ -100,6 +103,7 @@ step code_table_planted python3 model/check_code.py --self-test
 step model_self_check python3 model/fec_model.py --self-check
 step model_planted python3 model/fec_model.py --self-check --plant-fault one-cycle
 step model_planted_bch python3 model/fec_model.py --self-check --plant-fault correct-failed
+step model_planted_d_zero python3 model/fec_model.py --self-check --plant-fault d-zero-single
 step cases_regenerated regenerate_cases
 step cases_planted cases_planted
 
@@ -134,7 +138,7 @@ step flow make --no-print-directory ci-flow
 wait
 
 # A step that left no verdict failed.
-expected=(code_table code_table_planted model_self_check model_planted model_planted_bch cases_regenerated
+expected=(code_table code_table_planted model_self_check model_planted model_planted_bch model_planted_d_zero cases_regenerated
   cases_planted mask_report masks_planted drc_records signoff_function signoff_function_l18 id_bench id_bench_l18 four_state four_state_l18
   four_state_planted drain_reads drain_reads_l18 drain_reads_planted flow flow_l18)
 passed=0
