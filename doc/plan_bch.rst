@@ -151,7 +151,9 @@ The solver keeps the roots of the specification's locator and scales it by
 
 - ``D != 0``: ``σ0 = D``, ``σ1 = S1 D``, ``σ2 = S1^2 S3 + S5``, ``σ3 = D^2 + S1 σ2``, which is ``D`` times the
   specification's ``σ``.
-- ``D = 0``: ``σ = 1 + S1 x``, as specified. All-zero syndromes fall in this case with ``σ = 1``.
+- ``D = 0``: ``σ = 1 + S1 x`` or ``σ = 1``, as specified. The register of ``σ2`` then holds
+  ``S1^2 S3 + S5 = S1^5 + S5``, and ``σ1`` takes ``S1`` only when that register is zero. All-zero
+  syndromes fall in this case with ``σ = 1``.
 
 The degree is that of the specification's locator, since ``D`` is not zero where it scales.
 The solver runs ten operations on one ``gf_multiply``, each over three cycles (operands,

@@ -18,10 +18,12 @@ module bch_solver
   // PROGRAM
   // The locator is scaled by D = S1^3 + S3, which keeps its roots and needs no inverse:
   //   sigma0 = D, sigma1 = S1 D, sigma2 = S1^2 S3 + S5, sigma3 = D^2 + S1 sigma2.
-  // With D = 0 it is 1 + S1 x. Each operation is destination = a b + addend over three cycles
-  // (operands, product, write). Registers: 0 S1, 1 S3 then sigma1, 2 S5 then sigma3, 3 S1^2,
-  // 4 D then sigma0, 5 sigma2. Operations 7 to 9 scale sigma1..3 by alpha^(-15295 k), the
-  // Chien terms of bit 0, and write them to the word's result.
+  // With D = 0 only a single error fits, and sigma2 is then S1^5 + S5. The locator is 1 + S1 x
+  // when sigma2 is zero and 1 otherwise, a degree of zero that fails the word. Each operation
+  // is destination = a b + addend over three cycles (operands, product, write). Registers:
+  // 0 S1, 1 S3 then sigma1, 2 S5 then sigma3, 3 S1^2, 4 D then sigma0, 5 sigma2. Operations 7
+  // to 9 scale sigma1..3 by alpha^(-15295 k), the Chien terms of bit 0, and write them to the
+  // word's result.
   localparam int OPERATION_SELECT = 6;
   localparam int OPERATION_LAST = 9;
   localparam gf_element START_SCALE1 = gf_power(-BCH_LAST_EXPONENT);
@@ -147,7 +149,7 @@ module bch_solver
   // cycles and the two words' syndromes arrive 239 cycles apart.
   always_ff @(posedge clk) begin
     if (busy && operation == 4'(OPERATION_SELECT) && !d_nonzero) begin
-      value[1] <= value[0];
+      value[1] <= (value[5] == '0) ? value[0] : '0;
       value[2] <= '0;
       value[4] <= 14'd1;
       value[5] <= '0;
