@@ -70,14 +70,16 @@ masks_planted() {
   expect_fail $python scripts/mask_report.py "$layouts/base.gds" "$layouts/none.gds"
 }
 
-# The committed DRC draw records of each changed block read back into one coverage figure; a
-# record with a judged marker, or one of another level, is refused.
+# The committed DRC draw records of each changed block read back into one coverage figure, for
+# release 1.3.1's layouts and for release 1.4's; a record with a judged marker, or one of another
+# level, is refused.
 drc_records() {
   local level
   for level in baskunchak_fec baskunchak_fec_l18; do
     $python scripts/drc_windows.py --level $level --records runs/drc_windows/$level-id/seed-*.txt || return 1
     $python scripts/drc_windows.py --level $level --plan runs/drc_windows/$level-id/listed.txt \
       runs/drc_windows/$level-id/seed-*.txt || return 1
+    $python scripts/drc_windows.py --level $level --records runs/drc_windows/release_1.4/$level-id/seed-*.txt || return 1
   done
   local planted=$out/drc_planted.txt
   sed 's/^judged_markers: 0$/judged_markers: 1/' runs/drc_windows/baskunchak_fec-id/seed-1.txt > "$planted"

@@ -119,10 +119,11 @@ if [ -n "$change" ]; then
     --names "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/KLayout/asap7.lyp" "$build/final/$top.gds" "$final/$top.gds"
   # DRC over every window: the sign-off judges about a fifth of the die's windows in a run, so the
   # committed records of the command's draws on this layout (same geometry digest) must judge
-  # every window, those of the patch's nets among them, with no judged marker.
+  # every window, those of the patch's nets among them, with no judged marker. Release 1.4's
+  # layouts keep their records in a folder of their own.
   step drc_coverage "${PYTHON_EXE:-python3}" scripts/drc_windows.py --level "$level" \
     --patch "$final/$top.def" "$final/patch_nets.txt" --gds "$final/$top.gds" --all \
-    --records runs/drc_windows/$level-$change/seed-*.txt
+    --records runs/drc_windows/release_1.4/$level-$change/seed-*.txt
   step endpoint_slack change_slack
   step four_state patched bash tools/xcheck.sh
   step drain_reads patched bash tools/drain_reads.sh
