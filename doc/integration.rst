@@ -21,6 +21,12 @@ of release 1.0, and ``make check-abstract`` found run 10's abstract equal to rel
 
 Release 1.0 is commit 91b4809 (tag ``release-1.0``).
 
+Release 1.4 lays both levels out again, with the BCH decoder failing a word whose syndromes
+give ``D = 0`` and ``S5 != S1^5`` (:doc:`plan`, BCH decoder and payload). Every mask is new, so
+the chip takes all views again. The die, pins and abstract stay release 1.3's, and its figures
+are in run record "Release 1.4: the BCH rule for D = 0, both levels laid out again". The
+figures below name the runs that made them.
+
 Hand-off views
 --------------
 

@@ -418,16 +418,18 @@ layout revision is raised by every metal-only change.
      - ``baskunchak_fec``
      - ``baskunchak_fec_l18``
    * - 1
-     - release 1.3's base layout, and every earlier release
+     - a base layout without the ``ID`` change (releases 1.0 to 1.2, and the bases of 1.3 and 1.4)
      - 0xbfec0001
      - 0xbfec0001
    * - 2
-     - ``ID`` change, metal only
+     - ``ID`` change, metal only (releases 1.3, 1.3.1 and 1.4)
      - 0xbfec0102
      - 0xbfec0202
 
 At layout revision 1 the grade is not marked, so software tells the levels apart only by the
-reset value of ``CONTROL`` (8 or 18), before it writes ``CONTROL``.
+reset value of ``CONTROL`` (8 or 18), before it writes ``CONTROL``. ``ID`` does not tell
+release 1.4, whose BCH decoder fails a word with ``D = 0`` and ``S5 != S1^5``, from releases
+1.3 and 1.3.1.
 
 Requests that meet
 ------------------

@@ -300,3 +300,13 @@ figure was not measured. The record of each run is the file named in the first c
      - 0 judged markers; 346 of 513 and 362 of 540 windows judged over 18 and 17 draws; 35 and 48 taken by no seed from 1 to 100
      - \-
      - \-
+   * - :doc:`17_release_1_4`
+     - release 1.4: BCH rule for D = 0; both levels laid out again, ID change on the new bases (3db9227)
+     - whole sign-off with --record: SIGNOFF PASS at both levels, 29 passed; own checks passing but drc_coverage
+     - +0.169, +0.172
+     - 0
+     - +0.0063, +0.0081
+     - 0
+     - 0 judged markers; 195 of 513 and 211 of 540 windows judged over 3 draws each
+     - 50,344, 58,566
+     - 8,344, 9,561

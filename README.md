@@ -14,70 +14,70 @@ allows 18, for the test module's long-reach grade. The design description (`desi
 
 <img src="doc/layout.png" alt="routed layout" width="400"> <img src="doc/layout_l18.png" alt="routed layout of the 18-iteration grade" width="411">
 
-The pictures are the routed blocks of releases 1.3 and 1.3.1, one layout, the ID change on the spare base of each level
-(run 14; `make picture FINAL=build/id_eco FINAL_STAGE=id_eco`, with `DESIGN=design_l18.json` and
+The pictures are the routed blocks of release 1.4, the `ID` change on the new base of each level
+(run 17; `make picture FINAL=build/id_eco FINAL_STAGE=id_eco`, with `DESIGN=design_l18.json` and
 `build/l18/id_eco` for the grade), with the supply straps left out. The ten memories are the
 light green blocks.
 
 ## Status
 
-**Signed off.** The bases of release 1.3, release 1.2's blocks with spare cells, gave `SIGNOFF
-PASS` at both levels with every own check passing (run 13, commit `330ca50`). The changed blocks
-of release 1.3.1, the metal-only `ID` change on those bases (`baskunchak_fec-id` and
-`baskunchak_fec_l18-id`), gave `SIGNOFF PASS` at both levels in their release runs at commit
-`6130421`: 30 checks passed, every figure compared with the record, the frozen check among them,
-with no pending row on any of the command's checks (run 15). Release 1.2 (commit `3ea4ba8`) is signed off.
+**Signed off.** The changed blocks of release 1.4 (`baskunchak_fec-id` and
+`baskunchak_fec_l18-id`), the `ID` change made metal-only on new bases of both levels whose BCH
+decoder fails a word with `D = 0` and `S5 != S1^5`, gave `SIGNOFF PASS` at both levels with
+29 checks passed and the figures recorded (run 17, on commit `3db9227`'s RTL and cases; the
+records are commit `acc566c`). Every own check passed but `drc_coverage` (below). Release 1.3.1 (commit `01f16a7`) and release 1.2 (commit
+`3ea4ba8`) are signed off; their BCH decoder declares such a word corrected.
 
-**Open.** DRC over the whole die of the changed blocks. The sign-off's DRC judges about a fifth
-of the die's 10 um windows in a run, with no judged marker in any run so far; the project's step
-`drc_coverage` asks that the committed draws of the command judge every window, and fails:
-the records judge 346 of the 513 windows of `baskunchak_fec-id` (18 draws) and 362 of the 540
-of `baskunchak_fec_l18-id` (17 draws); every window that the change's nets cross is judged at
-both levels (12 of 12, 14 of 14). Seeds 1 to 100 are listed at both levels: 35 and 48 windows,
-on and next to the die's edges and in the memories' rows, are taken by none of them and stay
-unjudged with that figure; the other 132 and 130 need 47 and 52 more draws (runs/16_drc_draws.rst).
-When the release runs were made, the figures were 219, 242, 11 and 10 (run 15). The row
-`id_drc_windows` of `signoff/pending` carries the figures, and the draws go on. Every other own check passes on the changed blocks.
+**Open.**
+
+- DRC over the whole die of release 1.4's changed blocks. The sign-off's DRC judges about a
+  fifth of the die's 10 um windows in a run, with no judged marker in any run so far. The step
+  `drc_coverage` asks that the committed draws judge every window, and fails: the records in
+  `runs/drc_windows/release_1.4` judge 195 of the 513 windows of `baskunchak_fec-id` and
+  211 of the 540 of `baskunchak_fec_l18-id` (three draws each), every window that the `ID`
+  change's nets cross among them (8 of 8, 12 of 12). The row `id_drc_windows` of
+  `signoff/pending` carries the figures.
+- Release 1.4 has had no run at the release bars (`--release`) and no rebuild from a clean
+  checkout.
+- No sign-off run covers `CHIEN_WIDTH = 32`; the BCH change was run there in the simulator alone
+  (runs/17_release_1_4.rst).
 
 Timing and power through the memories rest on their typical-only views and are estimates there.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns (850 MHz) | setup slack +0.179 ns (func), +0.790 ns (shift); the read of `ID` +0.220 ns (flow's timing) | 14 |
-| hold at SS and FF | met, 10 ps uncertainty | +0.0076 ns (FF), +0.031 ns (SS) | 14 |
-| the change's timing elsewhere | within 1 ps of the base | every slack of the sign-off within 0.3 ps, clock arrivals within 0.12 ps; no hold outside the patch's paths moved by 1 ps | 14, own check |
-| lane 173.4 MHz, ring 100 MHz, shift 100 MHz | met | met in both modes at every corner | 14 |
-| clock skew per domain | 80 ps | core 29.5, lane 7.0, ring 1.8 ps at SS (arrival spread, memories included) | 14, own check |
-| clock slew at TT | 60 ps | 27.5 ps | 14 |
-| port budgets, drivers, loads | the specification's | sdc and clocks checks pass | 14 |
-| decode time per codeword | 2,500 core cycles | 2,325 (iteration limit 8); a drain takes 1,475 | 14, bench |
-| cells | about 50,000 (ceiling 100,000) | 50,309 synthesized (base), 58,881 routed with 1,760 spares and 550 ties | 13, 14 |
-| spares | about 2% of the cell area, clusters of each kind within about 13 um | 110 clusters, 2.84% of the placed cell area; 95% of logic cells within 11.4 um, largest 21.2 um | 13, own report |
-| utilization | 48% within one point | 46.88% placed, 47.75% routed | 14, own check |
-| outline | 1.4:1, frozen | die 261.522 x 187.920 um (49,145 um2, goal at most 49,146), pins of release 1.0 | 14 |
-| metal-only change | no cell added, removed, moved or resized; only the patch's nets rerouted; M8 and M9 held, the M1 mask unchanged | 0, 0, 0, 0; 35 nets, the patch's own; M8, M9 unchanged (frozen check); M1 unchanged in every datatype (own XOR); masks re-cut V1, M2 to M7, V2 to V6 | 15, own checks |
-| SLVT share | at most 32% | 3.1% | 14, own check |
-| signal layers M1-M7, power M8-M9 | as stated | routing check passes | 14 |
-| reserved M6/M7 tracks, clock trunks on M5-M6, padding | 0, 0, 0 | 0, 0, 0 | 14, rule reports |
-| static IR drop, worst rail | 2% | 0.64% (40 um bump checkerboard) | 14 |
-| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass; 346 of 513 windows judged over 18 draws, all 12 that the change's nets cross | 16 |
-| power at the workload | at most 48 mW | 39.2 mW, 29.3 mW of it in the memories | 14 |
-| coverage | 90% lines and branches | 99.8% lines, 98.9% branches | 14 |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | 14 |
-| scan | 16 chains, each in one domain | 16 chains shift clean in the netlist simulation; spare flops in none | 14, own check |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns (850 MHz) | setup slack +0.169 ns (func), +0.804 ns (shift); the read of `ID` +0.170 ns (flow's timing) | 17 |
+| hold at SS and FF | met, 10 ps uncertainty | +0.0063 ns (FF), +0.027 ns (SS) | 17 |
+| the change's timing elsewhere | within 1 ps of the base | worst setup and hold outside the patch's paths unchanged; no hold outside them moved by 1 ps | 17, own check |
+| lane 173.4 MHz, ring 100 MHz, shift 100 MHz | met | met in both modes at every corner | 17 |
+| clock skew per domain | 80 ps | core 23.8, lane 8.7, ring 2.3 ps at SS (arrival spread, memories included) | 17, own check |
+| clock slew at TT | 60 ps | 28.5 ps | 17 |
+| port budgets, drivers, loads | the specification's | sdc and clocks checks pass | 17 |
+| decode time per codeword | 2,500 core cycles | 2,325 (iteration limit 8); a drain takes 1,475 | 17, bench |
+| cells | about 50,000 (ceiling 100,000) | 50,377 synthesized (base), 59,170 routed with 1,760 spares and 550 ties | 17 |
+| spares | about 2% of the cell area, clusters of each kind within about 13 um | 110 clusters, 2.84% of release 1.3's placed cell area; 95% of logic cells within 11.4 um, largest 21.2 um | 13, 17, own report |
+| utilization | 48% within one point | 46.88% placed, 47.84% routed | 17, own check |
+| outline | 1.4:1, frozen | die 261.522 x 187.920 um (49,145 um2, goal at most 49,146), pins of release 1.0 | 17 |
+| `ID` change on the base | no cell added, removed, moved or resized; only the patch's nets rerouted; M8 and M9 held, the M1 mask unchanged | 0, 0, 0, 0; 35 nets, the patch's own; M8, M9 unchanged (frozen check); M1 unchanged in every datatype (own XOR); masks re-cut V1, M2 to M7, V2 to V6 | 17, own checks |
+| SLVT share | at most 32% | 1.9% | 17, own check |
+| signal layers M1-M7, power M8-M9 | as stated | routing check passes | 17 |
+| reserved M6/M7 tracks, clock trunks on M5-M6, padding | 0, 0, 0 | 0, 0, 0 | 17, rule reports |
+| static IR drop, worst rail | 2% | 0.94% (40 um bump checkerboard) | 17 |
+| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass; 195 of 513 windows judged over 3 draws, all 8 that the change's nets cross | 17 |
+| power at the workload | at most 48 mW | 39.3 mW, 29.3 mW of it in the memories | 17 |
+| coverage | 90% lines and branches | 99.8% lines, 98.9% branches | 17 |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | 17 |
+| scan | 16 chains, each in one domain | 16 chains shift clean in the netlist simulation; spare flops in none | 17, own check |
 
-"16" is the command's DRC draws (`--only drc --seed N`) of run 15's build of the changed blocks,
-with every seed from 1 to 100 listed (runs/16_drc_draws.rst); its figures are those of the records in
-`runs/drc_windows` at commit `b5843e4`. "15" is `make signoff SIGNOFF_ARGS=--record` from fresh clones of commit `d0a8826` and the
-release runs on that build (runs/15_release_1_3_1.rst): the bases rebuilt to the same routed DEFs,
-the `ID` change made on them to the same changed DEFs, and the changed blocks signed off
-(`SIGNOFF PASS`) with every figure of the report equal to run 14's. "14" is the same target at
-commit `5b73df9` (runs/14_id_change.rst), whose frozen check still held M1. "13" is the one whole
-sign-off of the spare base (runs/13_spare_base.rst). Release 1.0 to 1.2's figures are in their
-records (runs/10_release_1_1.rst, runs/12_release_1_2.rst). Two control mutants survive the
-sign-off's mutant check: 108 is caught by the drain read check that CI runs, and no output of its
-module can show 102 (runs/06). DRC is judged on the windows that the sign-off draws (103 of 513
-in a run); over 23 draws of release 1.1's block, 324 windows were judged with no marker.
+"17" is `CHANGE=id SIGNOFF_ARGS="--record -j 12" bash scripts/signoff.sh` for each level in turn on
+the build of `make gds id-eco` at commit `3db9227`'s RTL, with the records at commit
+`acc566c` (runs/17_release_1_4.rst), and its DRC figures are those of the records in
+`runs/drc_windows/release_1.4` at commit `5e27aa8`. "13" is the one whole sign-off of release
+1.3's spare base, whose spares release 1.4 keeps cell for cell (runs/13_spare_base.rst).
+Release 1.0 to 1.3.1's figures are in their records (runs/10_release_1_1.rst,
+runs/12_release_1_2.rst, runs/14_id_change.rst, runs/15_release_1_3_1.rst and
+runs/16_drc_draws.rst). Two control mutants survive the sign-off's mutant check: 108 is caught
+by the drain read check that CI runs, and no output of its module can show 102 (runs/06).
 
 ## 18-iteration grade
 
@@ -91,33 +91,54 @@ doc/integration.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns (850 MHz) | setup slack +0.164 ns (func, the read of `ID`; +0.166 ns elsewhere, as on the base), +0.770 ns (shift) | 14 |
-| hold at SS and FF | met, 10 ps uncertainty | +0.0069 ns (FF), +0.026 ns (SS) | 14 |
-| the change's timing elsewhere | within 1 ps of the base | every other slack of the sign-off within 0.3 ps, clock arrivals within 0.03 ps; no hold outside the patch's paths moved by 1 ps | 14, own check |
-| lane, ring and shift clocks, port budgets | met | met in both modes at every corner | 14 |
-| clock skew per domain | 80 ps | core 20.4, lane 7.8, ring 1.8 ps at SS (memories included) | 14, own check |
-| clock slew at TT | 60 ps | 33.6 ps | 14 |
-| decode time per codeword | between 2,304 and 2,500 core cycles | 2,454 (iteration limit 18) | 14, bench |
-| cells | about 60,000 (ceiling 120,000) | 58,449 synthesized (base), 67,382 routed with 1,920 spares and 600 ties | 13, 14 |
-| spares | about 2% of the cell area, clusters of each kind within about 13 um | 120 clusters, 2.69% of the placed cell area; 95% of logic cells within 11.2 um, largest 18.1 um | 13, own report |
-| utilization | 48% within one point | 46.76% placed, 47.61% routed | 14, own check |
-| outline | 1.4:1, frozen after the first full pass | die 268.704 x 193.050 um (51,873 um2, goal at most 51,874) | 14 |
-| pins | release 1.1's edges and order | same order on every edge | 14, own check |
-| metal-only change | as for `baskunchak_fec` | 0, 0, 0, 0; 35 nets; M8, M9 unchanged (frozen check); M1 unchanged (own XOR); masks re-cut V1, M2 to M7, V2 to V6 | 15, own checks |
-| SLVT share | at most 32% | 5.1% | 14, own check |
-| signal layers M1-M7, power M8-M9; reserved tracks, clock trunks, padding | as stated; 0, 0, 0 | routing check passes; 0, 0, 0 | 14, rule reports |
-| static IR drop, worst rail | 2% | 1.21% (40 um bump checkerboard) | 14 |
-| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass; 362 of 540 windows judged over 17 draws, all 14 that the change's nets cross | 16 |
-| power at the workload | at most 48 mW | 38.9 mW (sixteen copies 0.62 W), 29.2 mW in the memories | 14 |
-| coverage | 90% lines and branches | 99.8% lines, 98.7% branches | 14 |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | 14 |
-| scan | 16 chains, each in one domain | 16 chains shift clean in the netlist simulation | 14, own check |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.176 ns (850 MHz) | setup slack +0.172 ns (func, the read of `ID`), +0.791 ns (shift) | 17 |
+| hold at SS and FF | met, 10 ps uncertainty | +0.0081 ns (FF), +0.026 ns (SS) | 17 |
+| the change's timing elsewhere | within 1 ps of the base | worst setup and hold outside the patch's paths unchanged; no hold outside them moved by 1 ps | 17, own check |
+| lane, ring and shift clocks, port budgets | met | met in both modes at every corner | 17 |
+| clock skew per domain | 80 ps | core 43.0, lane 5.7, ring 1.8 ps at SS (memories included) | 17, own check |
+| clock slew at TT | 60 ps | 27.1 ps | 17 |
+| decode time per codeword | between 2,304 and 2,500 core cycles | 2,454 (iteration limit 18) | 17, bench |
+| cells | about 60,000 (ceiling 120,000) | 58,493 synthesized (base), 68,123 routed with 1,920 spares and 600 ties | 17 |
+| spares | about 2% of the cell area, clusters of each kind within about 13 um | 120 clusters, 2.69% of release 1.3's placed cell area; 95% of logic cells within 11.2 um, largest 18.6 um | 13, 17, own report |
+| utilization | 48% within one point | 46.75% placed, 47.72% routed | 17, own check |
+| outline | 1.4:1, frozen after the first full pass | die 268.704 x 193.050 um (51,873 um2, goal at most 51,874) | 17 |
+| pins | release 1.1's edges and order | same order on every edge | 17, own check |
+| `ID` change on the base | as for `baskunchak_fec` | 0, 0, 0, 0; 35 nets; M8, M9 unchanged (frozen check); M1 unchanged (own XOR); masks re-cut V1, M2 to M7, V2 to V6 | 17, own checks |
+| SLVT share | at most 32% | 1.3% | 17, own check |
+| signal layers M1-M7, power M8-M9; reserved tracks, clock trunks, padding | as stated; 0, 0, 0 | routing check passes; 0, 0, 0 | 17, rule reports |
+| static IR drop, worst rail | 2% | 1.19% (40 um bump checkerboard) | 17 |
+| DRC, LVS, router | clean | 0 judged markers, LVS and routing pass; 211 of 540 windows judged over 3 draws, all 12 that the change's nets cross | 17 |
+| power at the workload | at most 48 mW | 38.8 mW (sixteen copies 0.62 W), 29.2 mW in the memories | 17 |
+| coverage | 90% lines and branches | 99.8% lines, 98.7% branches | 17 |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 90% | 17 |
+| scan | 16 chains, each in one domain | 16 chains shift clean in the netlist simulation | 17, own check |
 
-"16", "15" and "14" are the grade's parts of those runs. Timing and power through the memories rest on their typical
-views and are estimates. The grade's mutant 13 (bit 12 of the flip sum) is killed since release
-1.3 by a codeword of the limit set whose columns flip whole, 10,880 flips in one decode
-(runs/13_spare_base.rst); 102 and 108 survive as for `baskunchak_fec`. Over three DRC draws of
-release 1.2's grade, 197 of its 540 windows were judged with no marker (runs/12_release_1_2.rst).
+"17" and "13" are the grade's parts of those runs. The read of `ID` is the grade's worst setup
+path at SS. Timing and power through the memories rest on their typical views and are
+estimates. The grade's mutant 13 (bit 12 of the flip sum) is killed since release 1.3 by a
+codeword of the limit set whose columns flip whole, 10,880 flips in one decode
+(runs/13_spare_base.rst); 102 and 108 survive as for `baskunchak_fec`.
+
+## Release 1.4
+
+Release 1.4 mends the BCH decoder. A word whose syndromes give `D = S1^3 + S3 = 0` with
+`S1 != 0` and `S5 != S1^5` has no codeword within three errors, and it now fails: it leaves the
+decoder unchanged, `pay_fail` is high on `pay_eof`, its record shows the failure with a count of
+zero, and `BCH_FAILURES` counts it. Earlier releases declared such a word corrected and inverted
+one correct bit (doc/plan.rst, BCH decoder and payload). Words of up to three errors decode as
+before. For the chip:
+
+- both levels are laid out again from the RTL, so every mask is new; the die, pins and abstract
+  are release 1.3's (`make check-abstract`, and the pin order at the grade), and the timing
+  models come from `make id-views` (with `DESIGN=design_l18.json` for the grade)
+- the spares are release 1.3's, cell for cell, and the `ID` change is made on the new base as
+  before, so `ID` reads 0xbfec0102 and 0xbfec0202 as in release 1.3 and does not tell release
+  1.4 from it (doc/interface.rst, ID fields)
+- power at the workload is 39.3 and 38.8 mW
+
+The testbench of each level reads its cases from `tests/cases/l8` and `tests/cases/l18`, whose
+workload sets end with two codewords carrying such a word in BCH word 0 and in word 1
+(doc/plan_code.rst, Test cases); release 1.0's sets under `tests/cases` are kept as they were.
 
 ## Release 1.3.1
 
