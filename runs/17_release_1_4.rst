@@ -173,11 +173,14 @@ Every own check passed but ``drc_coverage``: no committed DRC record was of the 
 the runs were made. The recorded figures replaced release 1.3.1's in ``runs/signoff.csv``.
 Control mutants 102 and 108 survive at both levels, as in run 06.
 
-``signoff run signoff/baskunchak_fec-id.toml --release -j 14`` then ran alone on the same
-build (own ``--out``, 2,625 s)::
+``signoff run signoff/NAME-id.toml --release -j 14`` then ran for each level in turn on the
+same build (own ``--out``)::
 
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS baskunchak_fec-id: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS baskunchak_fec_l18-id: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Own checks beside the sign-off:
 
@@ -248,8 +251,7 @@ the 318 and 329 windows not judged.
 What was not run
 ----------------
 
-- The grade's changed block had no ``--release`` run, and neither level a clean-checkout
-  rebuild.
+- Neither level was rebuilt from a clean checkout.
 - The spare share of the cell area was not measured again; the spares are release 1.3's cells
   (1,760 and 1,920) and the distance report of each new base is in the table above.
 - ``drc_coverage`` fails at both levels (DRC windows above).

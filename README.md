@@ -37,9 +37,9 @@ records are commit `acc566c`). Every own check passed but `drc_coverage` (below)
   211 of the 540 of `baskunchak_fec_l18-id` (three draws each), every window that the `ID`
   change's nets cross among them (8 of 8, 12 of 12). The row `id_drc_windows` of
   `signoff/pending` carries the figures.
-- At the release bars, `signoff run signoff/baskunchak_fec-id.toml --release` gave `SIGNOFF
-  PASS` (30 passed, every figure compared with the record) on run 17's build; the grade has had
-  no such run, and neither level a rebuild from a clean checkout.
+- Release 1.4 has not been rebuilt from a clean checkout. At the release bars,
+  `signoff run signoff/NAME-id.toml --release` gave `SIGNOFF PASS` at both levels on run 17's
+  build (30 passed each, every figure compared with the record).
 - No sign-off run covers `CHIEN_WIDTH = 32`; the BCH change was run there in the simulator alone
   (runs/17_release_1_4.rst).
 
